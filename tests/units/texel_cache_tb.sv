@@ -1,0 +1,571 @@
+`timescale 1ns / 1ps
+
+module texel_cache_tb;
+  import bohorok_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #0.5 clk = !clk;
+
+  logic issue_valid;
+  logic issue_ready;
+  tap_physical_t issue_tap;
+  logic issue_replayed;
+  logic replay_valid;
+  tap_physical_t replay_tap;
+  logic [1:0] replay_miss_reg;
+  logic fill_done_valid;
+  logic [1:0] fill_done_miss_reg;
+  logic texel_valid;
+  tap_texel_t texel;
+  logic miss_valid;
+  line_miss_t miss_data;
+  logic miss_credit;
+  logic fill_valid;
+  logic [1:0] fill_id;
+  logic [1:0] fill_beat;
+  logic [255:0] fill_data;
+  logic sweep_start;
+  logic sweep_busy;
+  logic idle;
+  logic evt_texel_hit;
+  logic evt_line_miss;
+  logic evt_miss_merge;
+
+  texel_cache dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .issue_valid(issue_valid),
+    .issue_ready(issue_ready),
+    .issue_tap(issue_tap),
+    .issue_replayed(issue_replayed),
+    .replay_valid(replay_valid),
+    .replay_tap(replay_tap),
+    .replay_miss_reg(replay_miss_reg),
+    .fill_done_valid(fill_done_valid),
+    .fill_done_miss_reg(fill_done_miss_reg),
+    .texel_valid(texel_valid),
+    .texel(texel),
+    .miss_valid(miss_valid),
+    .miss_data(miss_data),
+    .miss_credit(miss_credit),
+    .fill_valid(fill_valid),
+    .fill_id(fill_id),
+    .fill_beat(fill_beat),
+    .fill_data(fill_data),
+    .sweep_start(sweep_start),
+    .sweep_busy(sweep_busy),
+    .idle(idle),
+    .evt_texel_hit(evt_texel_hit),
+    .evt_line_miss(evt_line_miss),
+    .evt_miss_merge(evt_miss_merge)
+  );
+
+  // texel contents of memory
+  function automatic logic [31:0] texel_value(input logic [26:0] line, input logic [2:0] x, input logic [1:0] y);
+    logic [31:0] mixed;
+    mixed = {5'd0, line} * 32'h9e37_79b1;
+    return mixed ^ {27'd0, y, x} ^ ({27'd0, y, x} << 13);
+  endfunction
+
+  function automatic logic [255:0] beat_data(input logic [26:0] line, input logic [1:0] beat);
+    logic [255:0] data;
+    for (int k = 0; k < 4; k++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [2:0] x;
+        logic [1:0] y;
+        x = {beat[0], 1'(half), 1'(k)};
+        y = {beat[1], 1'(k >> 1)};
+        data[64*k + 32*half +: 32] = texel_value(line, x, y);
+      end
+    end
+    return data;
+  endfunction
+
+  int errors = 0;
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  // stimulus knobs
+  int issue_gap_percent = 0;
+  int fill_percent = 100;
+  int credit_delay = 3;
+  bit fill_in_order = 1'b0;
+  int fill_hold = 0;
+
+  // taps to send, and taps in flight by id {slot, tap}
+  tap_physical_t new_taps[$];
+  int ready_replays[$];
+  tap_physical_t flight_tap [32];
+  bit flight_busy [32];
+  bit flight_waiting [32];
+  bit flight_replayed [32];
+  logic [1:0] flight_wait_reg [32];
+  longint flight_accept [32];
+  int delivered = 0;
+
+  // counted events
+  int count_hit = 0;
+  int count_miss = 0;
+  int count_merge = 0;
+  int count_replay = 0;
+  int count_fill_done = 0;
+
+  // spine and fabric model
+  line_miss_t spine_queue[$];
+  longint spine_time[$];
+  bit outstanding [4];
+  logic [26:0] outstanding_line [4];
+  bit [3:0] beats_sent [4];
+  bit all_sent [4];
+  int fill_wait [4];
+
+  initial begin
+    for (int i = 0; i < 32; i++) begin
+      flight_busy[i] = 1'b0;
+      flight_waiting[i] = 1'b0;
+    end
+    for (int m = 0; m < 4; m++) begin
+      outstanding[m] = 1'b0;
+      all_sent[m] = 1'b0;
+      beats_sent[m] = '0;
+    end
+  end
+
+  // driver in the role of the regroup buffer
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      logic load;
+      load = !issue_valid || issue_ready;
+      if (issue_valid && issue_ready) begin
+        int id;
+        id = int'({issue_tap.slot, issue_tap.tap});
+        flight_accept[id] = cycle;
+      end
+
+      // fill completions release waiting taps
+      if (fill_done_valid) begin
+        count_fill_done++;
+        if (!all_sent[fill_done_miss_reg]) begin
+          fail($sformatf("fill done for miss register %0d before its four beats", fill_done_miss_reg));
+        end
+        all_sent[fill_done_miss_reg] = 1'b0;
+      end
+
+      if (replay_valid) begin
+        int id;
+        id = int'({replay_tap.slot, replay_tap.tap});
+        count_replay++;
+        if (!flight_busy[id]) begin
+          fail($sformatf("replay of tap %0d not in flight", id));
+        end
+        if (cycle != flight_accept[id] + 3) begin
+          fail($sformatf("replay of tap %0d after %0d cycles", id, cycle - flight_accept[id]));
+        end
+        if (replay_tap != flight_tap[id]) begin
+          fail($sformatf("replay of tap %0d changed the tap", id));
+        end
+        flight_waiting[id] = 1'b1;
+        flight_wait_reg[id] = replay_miss_reg;
+      end
+
+      if (fill_done_valid) begin
+        for (int i = 0; i < 32; i++) begin
+          if (flight_busy[i] && flight_waiting[i] && (flight_wait_reg[i] == fill_done_miss_reg)) begin
+            flight_waiting[i] = 1'b0;
+            ready_replays.push_back(i);
+          end
+        end
+      end
+
+      if (load) begin
+        issue_valid <= 1'b0;
+        if (($urandom % 100) >= issue_gap_percent) begin
+          if (ready_replays.size() > 0) begin
+            int id;
+            id = ready_replays.pop_front();
+            issue_valid <= 1'b1;
+            issue_tap <= flight_tap[id];
+            issue_replayed <= 1'b1;
+            flight_replayed[id] = 1'b1;
+          end else if (new_taps.size() > 0) begin
+            int id;
+            id = int'({new_taps[0].slot, new_taps[0].tap});
+            if (!flight_busy[id]) begin
+              issue_valid <= 1'b1;
+              issue_tap <= new_taps[0];
+              issue_replayed <= 1'b0;
+              flight_busy[id] = 1'b1;
+              flight_waiting[id] = 1'b0;
+              flight_replayed[id] = 1'b0;
+              flight_tap[id] = new_taps[0];
+              void'(new_taps.pop_front());
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // texel check
+  always @(posedge clk) begin
+    if (rst_n && texel_valid) begin
+      int id;
+      tap_physical_t sent;
+      id = int'({texel.slot, texel.tap});
+      sent = flight_tap[id];
+      if (!flight_busy[id] || flight_waiting[id]) begin
+        fail($sformatf("texel for tap %0d not expected", id));
+      end else begin
+        if (cycle != flight_accept[id] + 5) begin
+          fail($sformatf("texel of tap %0d after %0d cycles", id, cycle - flight_accept[id]));
+        end
+        if (texel.border != sent.border) begin
+          fail($sformatf("tap %0d border %0d", id, texel.border));
+        end
+        if (!sent.border && (texel.texel != texel_value(sent.line, sent.line_x, sent.line_y))) begin
+          fail($sformatf("tap %0d line %h (%0d,%0d) read %h, expected %h", id, sent.line, sent.line_x,
+                         sent.line_y, texel.texel, texel_value(sent.line, sent.line_x, sent.line_y)));
+        end
+        flight_busy[id] = 1'b0;
+        delivered++;
+      end
+    end
+  end
+
+  // events
+  always @(posedge clk) begin
+    if (rst_n) begin
+      count_hit += int'(evt_texel_hit);
+      count_miss += int'(evt_line_miss);
+      count_merge += int'(evt_miss_merge);
+    end
+  end
+
+  // spine miss buffer with credits, and the fabric's beats
+  always @(posedge clk) begin
+    miss_credit <= 1'b0;
+    fill_valid <= 1'b0;
+    if (!rst_n) begin
+      spine_queue.delete();
+      spine_time.delete();
+    end else begin
+      if (miss_valid) begin
+        if (spine_queue.size() >= MISS_DEPTH) begin
+          fail("line miss sent without a credit");
+        end
+        if (outstanding[miss_data.miss_reg] || all_sent[miss_data.miss_reg]) begin
+          fail($sformatf("miss register %0d sent again while outstanding", miss_data.miss_reg));
+        end
+        for (int m = 0; m < 4; m++) begin
+          if ((outstanding[m] || all_sent[m]) && (outstanding_line[m] == miss_data.line)) begin
+            fail($sformatf("line %h missed twice", miss_data.line));
+          end
+        end
+        spine_queue.push_back(miss_data);
+        spine_time.push_back(cycle);
+      end
+
+      if ((spine_queue.size() > 0) && (cycle >= spine_time[0] + longint'(credit_delay))) begin
+        line_miss_t head;
+        head = spine_queue.pop_front();
+        void'(spine_time.pop_front());
+        miss_credit <= 1'b1;
+        outstanding[head.miss_reg] = 1'b1;
+        outstanding_line[head.miss_reg] = head.line;
+        beats_sent[head.miss_reg] = '0;
+        fill_wait[head.miss_reg] = fill_hold;
+      end
+
+      for (int m = 0; m < 4; m++) begin
+        if (fill_wait[m] > 0) begin
+          fill_wait[m]--;
+        end
+      end
+
+      if (($urandom % 100) < fill_percent) begin
+        int choices[$];
+        choices.delete();
+        for (int m = 0; m < 4; m++) begin
+          for (int b = 0; b < 4; b++) begin
+            if (outstanding[m] && (fill_wait[m] == 0) && !beats_sent[m][b]) begin
+              choices.push_back(4 * m + b);
+            end
+          end
+        end
+        if (choices.size() > 0) begin
+          int pick;
+          int m;
+          int b;
+          pick = fill_in_order ? choices[0] : choices[$urandom % choices.size()];
+          m = pick / 4;
+          b = pick % 4;
+          fill_valid <= 1'b1;
+          fill_id <= 2'(m);
+          fill_beat <= 2'(b);
+          fill_data <= beat_data(outstanding_line[m], 2'(b));
+          beats_sent[m][b] = 1'b1;
+          if (beats_sent[m] == 4'hf) begin
+            outstanding[m] = 1'b0;
+            all_sent[m] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // helpers for the scenarios
+  function automatic tap_physical_t make_tap(input int id, input logic [26:0] line, input logic [2:0] x,
+                                             input logic [1:0] y);
+    tap_physical_t t;
+    t.slot = 3'(id >> 2);
+    t.tap = 2'(id);
+    t.border = 1'b0;
+    t.line = line;
+    t.line_x = x;
+    t.line_y = y;
+    return t;
+  endfunction
+
+  function automatic tap_physical_t make_border(input int id);
+    tap_physical_t t;
+    t = make_tap(id, 27'($urandom), 3'($urandom), 2'($urandom));
+    t.border = 1'b1;
+    return t;
+  endfunction
+
+  function automatic logic [26:0] line_at(input int tag, input int set);
+    return 27'((tag << 5) | set);
+  endfunction
+
+  int next_id = 0;
+
+  function automatic int take_id();
+    int id;
+    id = next_id;
+    next_id = (next_id + 1) % 32;
+    return id;
+  endfunction
+
+  task automatic send(input logic [26:0] line, input logic [2:0] x, input logic [1:0] y);
+    new_taps.push_back(make_tap(take_id(), line, x, y));
+  endtask
+
+  task automatic drain(input string phase);
+    int quiet;
+    int limit;
+    quiet = 0;
+    limit = 0;
+    while (quiet < 8) begin
+      @(posedge clk);
+      limit++;
+      if (limit > 20000) begin
+        fail($sformatf("%s: no progress, %0d taps to send, idle %0d", phase, new_taps.size(), idle));
+        return;
+      end
+      if (idle && (new_taps.size() == 0) && (ready_replays.size() == 0) && !issue_valid) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+    end
+    for (int i = 0; i < 32; i++) begin
+      if (flight_busy[i]) begin
+        fail($sformatf("%s: tap %0d never delivered", phase, i));
+        flight_busy[i] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic expect_counts(input string phase, input int hits, input int misses, input int merges);
+    if ((count_hit != hits) || (count_miss != misses) || (count_merge != merges)) begin
+      fail($sformatf("%s: hits %0d misses %0d merges %0d, expected %0d %0d %0d", phase, count_hit, count_miss,
+                     count_merge, hits, misses, merges));
+    end
+    count_hit = 0;
+    count_miss = 0;
+    count_merge = 0;
+  endtask
+
+  int busy_cycles = 0;
+
+  always @(posedge clk) begin
+    if (sweep_busy) begin
+      busy_cycles++;
+      if (issue_ready) begin
+        fail("tap accepted during the sweep");
+      end
+    end
+  end
+
+  task automatic sweep();
+    @(posedge clk);
+    sweep_start <= 1'b1;
+    @(posedge clk);
+    sweep_start <= 1'b0;
+    busy_cycles = 0;
+    repeat (3) @(posedge clk);
+    while (sweep_busy) begin
+      @(posedge clk);
+    end
+    if (busy_cycles != 32) begin
+      fail($sformatf("sweep took %0d cycles", busy_cycles));
+    end
+  endtask
+
+  // random traffic over a few lines, so that hits, merges, evictions and full sets mix
+  task automatic random_traffic(input int taps, input int lines, input int sets);
+    logic [26:0] pool [16];
+    for (int i = 0; i < lines; i++) begin
+      pool[i] = line_at(1 + ($urandom % 40), $urandom % sets);
+    end
+    for (int i = 0; i < taps; i++) begin
+      if (($urandom % 16) == 0) begin
+        new_taps.push_back(make_border(take_id()));
+      end else begin
+        send(pool[$urandom % lines], 3'($urandom), 2'($urandom));
+      end
+      while (new_taps.size() > 24) begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  int seed = 1;
+
+  initial begin
+    issue_valid = 1'b0;
+    miss_credit = 1'b0;
+    fill_valid = 1'b0;
+    sweep_start = 1'b0;
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    void'($urandom(seed));
+
+    repeat (5) @(posedge clk);
+    if (issue_ready) begin
+      fail("tap accepted before the first sweep");
+    end
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+    if (issue_ready) begin
+      fail("tap accepted after reset without a sweep");
+    end
+    sweep();
+
+    // miss, then a hit on first access
+    send(line_at(5, 3), 3'd0, 2'd0);
+    drain("first miss");
+    expect_counts("first miss", 0, 1, 0);
+    send(line_at(5, 3), 3'd7, 2'd3);
+    send(line_at(5, 3), 3'd2, 2'd1);
+    drain("hit");
+    expect_counts("hit", 2, 0, 0);
+
+    // border taps pass in their turn
+    new_taps.push_back(make_border(take_id()));
+    send(line_at(5, 3), 3'd1, 2'd1);
+    new_taps.push_back(make_border(take_id()));
+    drain("border");
+    expect_counts("border", 1, 0, 0);
+
+    // merge into a pending miss
+    send(line_at(6, 4), 3'd0, 2'd0);
+    send(line_at(6, 4), 3'd1, 2'd0);
+    send(line_at(6, 4), 3'd0, 2'd1);
+    drain("merge");
+    expect_counts("merge", 0, 1, 2);
+
+    // two misses to one set in flight, beats out of order and interleaved
+    fill_in_order = 1'b0;
+    fill_hold = 6;
+    send(line_at(7, 9), 3'd0, 2'd0);
+    send(line_at(8, 9), 3'd5, 2'd2);
+    drain("two misses to one set");
+    expect_counts("two misses to one set", 0, 2, 0);
+    send(line_at(7, 9), 3'd3, 2'd3);
+    send(line_at(8, 9), 3'd6, 2'd1);
+    send(line_at(7, 9), 3'd4, 2'd0);
+    drain("both ways kept");
+    expect_counts("both ways kept", 3, 0, 0);
+
+    // a third line to the set while both ways are owned waits, then replaces the older way
+    send(line_at(10, 11), 3'd0, 2'd0);
+    send(line_at(11, 11), 3'd0, 2'd0);
+    send(line_at(12, 11), 3'd0, 2'd0);
+    drain("full set");
+
+    // the order of the two replays decides whether the first line is evicted before it is read again
+    if ((count_miss < 3) || (count_miss > 5) || (count_hit != 0)) begin
+      fail($sformatf("full set: %0d misses and %0d hits", count_miss, count_hit));
+    end
+    expect_counts("full set", count_hit, count_miss, count_merge);
+    send(line_at(12, 11), 3'd1, 2'd1);
+    drain("full set hit");
+    expect_counts("full set hit", 1, 0, 0);
+
+    // every miss register busy
+    fill_hold = 40;
+    for (int s = 0; s < 6; s++) begin
+      send(line_at(20, 16 + s), 3'(s), 2'(s));
+    end
+    drain("miss registers full");
+    expect_counts("miss registers full", 0, 6, 0);
+    fill_hold = 0;
+
+    // sweep empties the tags
+    sweep();
+    send(line_at(5, 3), 3'd0, 2'd0);
+    drain("after sweep");
+    expect_counts("after sweep", 0, 1, 0);
+
+    // hits on one bank while beats stream in, which fills the beat queues
+    fill_in_order = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      send(line_at(30, 24 + s), 3'd4, 2'd2);
+    end
+    for (int i = 0; i < 60; i++) begin
+      send(line_at(5, 3), 3'(2 * ($urandom % 4)), 2'(2 * ($urandom % 2)));
+    end
+    drain("bank queue");
+    count_hit = 0;
+    count_miss = 0;
+    count_merge = 0;
+
+    // random traffic
+    fill_in_order = 1'b0;
+    for (int round = 0; round < 6; round++) begin
+      issue_gap_percent = (round % 3) * 20;
+      fill_percent = 30 + 20 * (round % 4);
+      credit_delay = 1 + (round % 5);
+      fill_hold = (round % 2) * 10;
+      random_traffic(600, 4 + 2 * round, 1 + round);
+      drain($sformatf("random round %0d", round));
+    end
+
+    $display("delivered %0d taps, %0d replays, %0d fills", delivered, count_replay, count_fill_done);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
