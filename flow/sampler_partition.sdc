@@ -1,0 +1,86 @@
+source /opt/signoff/sdc.tcl
+
+# mode: func unless signoff names another
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+  error "unknown mode $mode"
+}
+
+# core clock
+if {$mode eq "func"} {
+  set period 888.9
+} else {
+  set period 10000.0
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan_en selects the mode at every scan flop and clock gate test enable
+if {$mode eq "func"} {
+  # functional mode: scan flops take D and clock gates follow their enables
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # shift mode: scan flops take SI and every clock gate is held open
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the memories have a typical view only, so they carry a wider derate
+set memories [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram_32x46}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# port drivers and loads
+# timing views are written without the driver, which write_timing_model would fold into every arc
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# port budgets
+# these are first estimates at 60% of the period for every interface, because every port but clk
+# and scan is registered at the boundary. they are replaced by budgets derived from the top's placed paths.
+# they count from the mean clock arrival at this partition's port registers. at the top the spine
+# registers that face a partition must be clocked at that same arrival, so any difference between the
+# two arrivals comes straight off these budgets (early spine registers cost hold, late ones setup).
+set outside [at_mean_arrival clk]
+set budget [expr {0.6 * $period}]
+
+# lookup and page-table walk (north end)
+set_input_delay {*}$outside -max $budget [get_ports {lk_valid lk_data[*] ptw_req_credit ptw_rsp_valid ptw_rsp_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {lk_valid lk_data[*] ptw_req_credit ptw_rsp_valid ptw_rsp_data[*]}]
+set_output_delay {*}$outside -max $budget [get_ports {lk_credit ptw_req_valid ptw_req_vpn[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {lk_credit ptw_req_valid ptw_req_vpn[*]}]
+
+# result, configuration and events (mid-height)
+set_input_delay {*}$outside -max $budget [get_ports {res_credit cfg_map_log2[*] cfg_flush}]
+set_input_delay {*}$outside -min 0 [get_ports {res_credit cfg_map_log2[*] cfg_flush}]
+set_output_delay {*}$outside -max $budget [get_ports {res_valid res_data[*] evt_*}]
+set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data[*] evt_*}]
+
+# reset from the spine's reset registers
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# fill and line miss (south end)
+set_input_delay {*}$outside -max $budget [get_ports {fill_valid fill_id[*] fill_beat[*] fill_data[*] miss_credit}]
+set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_id[*] fill_beat[*] fill_data[*] miss_credit}]
+set_output_delay {*}$outside -max $budget [get_ports {miss_valid miss_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {miss_valid miss_data[*]}]
+
+# scan
+set_input_delay {*}$outside -max $budget [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

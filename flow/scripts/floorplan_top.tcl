@@ -1,0 +1,107 @@
+source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
+read_sdc $::env(PROJECT_DIR)/flow/bohorok_tex.sdc
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline
+# two partitions a side of a 56 um spine, 8 um apart north to south, inside a 1.08 um margin
+# that holds the end rows' rails under the straps
+set margin 1.08
+set partition [$db findMaster sampler_partition]
+set partition_width [expr {[$partition getWidth] / double($dbu)}]
+set partition_height [expr {[$partition getHeight] / double($dbu)}]
+set spine 56.16
+set gap 8.1
+set core_width [expr {2 * $partition_width + $spine}]
+set core_height [expr {2 * $partition_height + $gap}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts "outline: partitions $partition_width x $partition_height um, die $die_width x $die_height um"
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# partitions
+# the west pair is mirrored so that every partition's pin edge faces the spine
+set west_x $margin
+set east_x [expr {$margin + $partition_width + $spine}]
+set south_y $margin
+set north_y [expr {$margin + $partition_height + $gap}]
+foreach {name x y orientation} [list \
+  u_part_sw $west_x $south_y MY \
+  u_part_nw $west_x $north_y MY \
+  u_part_se $east_x $south_y R0 \
+  u_part_ne $east_x $north_y R0] {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# second-level page-table memory
+# just above the foot, in the middle of the spine, pins facing west
+set memory ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set memory $inst
+  }
+}
+set memory_x [expr {$margin + 0.054 * round(($partition_width + $spine / 2.0 - 8.36) / 0.054)}]
+place_macro -macro_name [$memory getName] -location [list $memory_x [expr {$margin + 21.6}]] -orientation R0 -exact
+$memory setPlacementStatus FIRM
+
+# pins
+# every top pin is on the south edge at the spine's foot, alternating M5 and M7, in this order from west to east
+set order {
+  l2_fill_valid l2_fill_id* l2_fill_beat* l2_fill_data* l2_fill_credit
+  l2_req_valid l2_req_ready l2_req_data*
+  rst_n clk scan_en scan_in* scan_out*
+  shd_req_valid shd_req_ready shd_req_data*
+  shd_res_valid shd_res_ready shd_res_data*
+  reg_rst_n reg_clk reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*
+}
+set names {}
+foreach pattern $order {
+  set matched {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend matched [$bterm getName]
+    }
+  }
+  if {![llength $matched]} {
+    error "no port matches $pattern"
+  }
+  lappend names {*}[lsort -dictionary $matched]
+}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_ports
+  }
+}
+if {[llength $names] != $signal_ports} {
+  error "pin order holds [llength $names] of $signal_ports ports"
+}
+
+suppress_message PPL 70
+set foot_first [expr {$margin + $partition_width + 1.0}]
+set foot_last [expr {$margin + $partition_width + $spine - 1.0}]
+set step [expr {($foot_last - $foot_first) / ([llength $names] - 1)}]
+set index 0
+foreach name $names {
+  set x [expr {$foot_first + $index * $step}]
+  if {$index % 2} {
+    set x [expr {0.016 + 0.064 * round(($x - 0.016) / 0.064)}]
+    place_pin -pin_name $name -layer M7 -location [list $x 0] -pin_size {0.032 0.256} -force_to_die_boundary -placed_status
+  } else {
+    set x [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}]
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.192} -force_to_die_boundary -placed_status
+  }
+  incr index
+}
+puts "pins: [llength $names] at a [format %.3f $step] um step"
+
+# taps and end caps, in the spine and the channels
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.08 -halo_width_y 1.08
+
+write_db $::env(STAGE_OUT)
