@@ -2,30 +2,19 @@
   "top": "sampler_partition",
   "files": [
     "rtl/bohorok_pkg.sv",
-    "rtl/bohorok_tex.sv",
     "rtl/clock_gate.sv",
-    "rtl/depth_filter.sv",
-    "rtl/fill_beat_queue.sv",
-    "rtl/fill_return.sv",
-    "rtl/fp32_compare.sv",
-    "rtl/fp32_to_fixed.sv",
-    "rtl/l2_miss_arbiter.sv",
-    "rtl/l2_pagetable_cache.sv",
-    "rtl/page_translator.sv",
-    "rtl/register_file.sv",
-    "rtl/register_port.sv",
-    "rtl/regroup_buffer.sv",
-    "rtl/request_input.sv",
-    "rtl/reset_sync.sv",
-    "rtl/result_collector.sv",
-    "rtl/sampler_partition.sv",
-    "rtl/sram_256x128.sv",
-    "rtl/sram_256x32.sv",
     "rtl/sram_256x64.sv",
+    "rtl/sram_256x32.sv",
     "rtl/sram_32x46.sv",
-    "rtl/sync_2ff.sv",
+    "rtl/fp32_to_fixed.sv",
     "rtl/tap_expander.sv",
-    "rtl/texel_cache.sv"
+    "rtl/page_translator.sv",
+    "rtl/regroup_buffer.sv",
+    "rtl/fill_beat_queue.sv",
+    "rtl/texel_cache.sv",
+    "rtl/fp32_compare.sv",
+    "rtl/depth_filter.sv",
+    "rtl/sampler_partition.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,6 +33,17 @@
   "bench": {
     "top": "bohorok_tex_tb",
     "files": [
+      "rtl/bohorok_tex.sv",
+      "rtl/fill_return.sv",
+      "rtl/l2_miss_arbiter.sv",
+      "rtl/l2_pagetable_cache.sv",
+      "rtl/register_file.sv",
+      "rtl/register_port.sv",
+      "rtl/request_input.sv",
+      "rtl/reset_sync.sv",
+      "rtl/result_collector.sv",
+      "rtl/sram_256x128.sv",
+      "rtl/sync_2ff.sv",
       "tb/bohorok_ref_pkg.sv",
       "tb/bohorok_tex_tb.sv"
     ],
