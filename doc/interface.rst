@@ -265,8 +265,11 @@ acknowledge returns through a two-flop synchronizer in ``reg_clk`` with the
 read data held stable. Counting the input register, the two synchronizers,
 the access and the output register, ``reg_ack`` rises at most five
 ``reg_clk`` cycles after ``reg_req`` (50 ns) and falls at most five after
-``reg_req`` falls, when the core is out of reset and its sweep. This count is
-derived from the planned structure and is to be checked against the RTL.
+``reg_req`` falls, when the core is out of reset and its sweep and
+``reg_rst_n`` has been released for at least four ``reg_clk`` cycles. A
+request raised earlier than that also waits for the register-side reset
+synchronizer and its release of the core-ready flag, and was acknowledged
+after six cycles in the testbench's ``resets`` run.
 A request that meets a core reset or the post-reset sweep waits without an
 acknowledge until both end.
 
@@ -376,7 +379,7 @@ not listed read 0 and ignore writes.
      - RW0
      - 31:0
      - 0
-     - fallback steps
+     - taps that fell back at least one level (one count per tap, however many steps)
    * - 0x018
      - ``EVT_BORDER_TAPS``
      - RW0
