@@ -271,7 +271,10 @@ request raised earlier than that also waits for the register-side reset
 synchronizer and its release of the core-ready flag, and was acknowledged
 after six cycles in the testbench's ``resets`` run.
 A request that meets a core reset or the post-reset sweep waits without an
-acknowledge until both end.
+acknowledge until both end. An access that the core side performed before the
+reset took effect there (seven ``clk`` periods after ``rst_n`` falls) is
+still acknowledged, so ``reg_ack`` can rise up to seven ``clk`` periods plus
+four ``reg_clk`` periods after ``rst_n`` falls.
 
 Register map
 ------------
