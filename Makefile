@@ -10,7 +10,7 @@ export TMPDIR := /tmp
 export FLOW_HOME NUM_CORES PROJECT_DIR
 
 .PHONY: all synth-partition floorplan-partition pdn-partition scan-partition place-partition abstract-partition \
-        synth-top floorplan-top pdn-top place-top check-floorplan ci-flow clean-partition clean-top FORCE
+        synth-top floorplan-top pdn-top scan-top place-top check-floorplan ci-flow ci clean-partition clean-top FORCE
 
 all: place-partition
 
@@ -25,7 +25,8 @@ PARTITION_FILES ?= $(if $(wildcard designs/sampler_partition.json),$(call json_f
 
 # content stamps
 # a stage's stamp holds the hash of its inputs and is rewritten only when that hash changes,
-# so a stage reruns on a change of content and never on a date alone
+# so a stage reruns on a change of content and never on a date alone. a stamp waits for the
+# stage before it, or it would hash that stage's old output and rerun the stage once more.
 define stamp
 	@mkdir -p $(dir $@)
 	@{ sha1sum $(1); echo '$(2)'; } | sha1sum > $@.new
@@ -63,25 +64,25 @@ openroad_stage = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
 	> $(BUILD)/$(1)/logs/$(2)$(5).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2)$(5).log; exit 1; }
 STAGE_COMMON := flow/scripts/libraries.tcl
 
-$(PARTITION)/floorplan.hash: FORCE
+$(PARTITION)/floorplan.hash: $(PARTITION)/1_synth.v FORCE
 	$(call stamp,$(PARTITION)/1_synth.v flow/scripts/floorplan_partition.tcl flow/sampler_partition.sdc $(STAGE_COMMON))
 $(PARTITION)/2_1_floorplan.odb: $(PARTITION)/floorplan.hash $(PARTITION)/1_synth.v
 	$(call openroad_stage,sampler_partition,floorplan_partition,$(PARTITION)/1_synth.v)
 floorplan-partition: $(PARTITION)/2_1_floorplan.odb
 
-$(PARTITION)/pdn.hash: FORCE
+$(PARTITION)/pdn.hash: $(PARTITION)/2_1_floorplan.odb FORCE
 	$(call stamp,$(PARTITION)/2_1_floorplan.odb flow/scripts/pdn_partition.tcl $(STAGE_COMMON))
 $(PARTITION)/2_2_pdn.odb: $(PARTITION)/pdn.hash $(PARTITION)/2_1_floorplan.odb
 	$(call openroad_stage,sampler_partition,pdn_partition,$(PARTITION)/2_1_floorplan.odb)
 pdn-partition: $(PARTITION)/2_2_pdn.odb
 
-$(PARTITION)/scan.hash: FORCE
+$(PARTITION)/scan.hash: $(PARTITION)/2_2_pdn.odb FORCE
 	$(call stamp,$(PARTITION)/2_2_pdn.odb flow/scripts/scan_swap.tcl $(STAGE_COMMON))
 $(PARTITION)/2_3_scan.odb: $(PARTITION)/scan.hash $(PARTITION)/2_2_pdn.odb
 	$(call openroad_stage,sampler_partition,scan_swap,$(PARTITION)/2_2_pdn.odb)
 scan-partition: $(PARTITION)/2_3_scan.odb
 
-$(PARTITION)/place.hash: FORCE
+$(PARTITION)/place.hash: $(PARTITION)/2_3_scan.odb FORCE
 	$(call stamp,$(PARTITION)/2_3_scan.odb flow/scripts/place.tcl flow/sampler_partition.sdc $(STAGE_COMMON))
 $(PARTITION)/3_place.odb: $(PARTITION)/place.hash $(PARTITION)/2_3_scan.odb
 	$(call openroad_stage,sampler_partition,place,$(PARTITION)/2_3_scan.odb)
@@ -89,11 +90,12 @@ place-partition: $(PARTITION)/3_place.odb
 
 # hand-off views for the top
 # one corner a session, from constraints without the port driver
-$(PARTITION)/abstract.hash: FORCE
+$(PARTITION)/abstract.hash: $(PARTITION)/3_place.odb FORCE
 	$(call stamp,$(PARTITION)/3_place.odb flow/scripts/abstract.tcl flow/sampler_partition.sdc $(STAGE_COMMON))
 $(PARTITION)/sampler_partition.lef: $(PARTITION)/abstract.hash $(PARTITION)/3_place.odb
 	$(call openroad_stage,sampler_partition,abstract,$(PARTITION)/3_place.odb,VIEW_CORNER=slow TIMING_VIEW=1,_slow)
 	$(call openroad_stage,sampler_partition,abstract,$(PARTITION)/3_place.odb,VIEW_CORNER=fast TIMING_VIEW=1,_fast)
+	$(call openroad_stage,sampler_partition,abstract,$(PARTITION)/3_place.odb,VIEW_CORNER=typical TIMING_VIEW=1,_typical)
 abstract-partition: $(PARTITION)/sampler_partition.lef
 
 # top
@@ -112,24 +114,25 @@ $(TOP)/1_synth.v: $(TOP)/synth.hash
 
 synth-top: $(TOP)/1_synth.v
 
-$(TOP)/floorplan.hash: FORCE
+$(TOP)/floorplan.hash: $(TOP)/1_synth.v $(PARTITION)/sampler_partition.lef FORCE
 	$(call stamp,$(TOP)/1_synth.v $(PARTITION)/sampler_partition.lef flow/scripts/floorplan_top.tcl flow/bohorok_tex.sdc $(STAGE_COMMON))
 $(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.hash $(TOP)/1_synth.v $(PARTITION)/sampler_partition.lef
 	$(call openroad_stage,bohorok_tex,floorplan_top,$(TOP)/1_synth.v)
 floorplan-top: $(TOP)/2_1_floorplan.odb
 
-$(TOP)/pdn.hash: FORCE
+$(TOP)/pdn.hash: $(TOP)/2_1_floorplan.odb FORCE
 	$(call stamp,$(TOP)/2_1_floorplan.odb flow/scripts/pdn_top.tcl $(STAGE_COMMON))
 $(TOP)/2_2_pdn.odb: $(TOP)/pdn.hash $(TOP)/2_1_floorplan.odb
 	$(call openroad_stage,bohorok_tex,pdn_top,$(TOP)/2_1_floorplan.odb)
 pdn-top: $(TOP)/2_2_pdn.odb
 
-$(TOP)/scan.hash: FORCE
+$(TOP)/scan.hash: $(TOP)/2_2_pdn.odb FORCE
 	$(call stamp,$(TOP)/2_2_pdn.odb flow/scripts/scan_swap.tcl $(STAGE_COMMON))
 $(TOP)/2_3_scan.odb: $(TOP)/scan.hash $(TOP)/2_2_pdn.odb
 	$(call openroad_stage,bohorok_tex,scan_swap,$(TOP)/2_2_pdn.odb)
+scan-top: $(TOP)/2_3_scan.odb
 
-$(TOP)/place.hash: FORCE
+$(TOP)/place.hash: $(TOP)/2_3_scan.odb FORCE
 	$(call stamp,$(TOP)/2_3_scan.odb flow/scripts/place.tcl flow/bohorok_tex.sdc $(STAGE_COMMON))
 $(TOP)/3_place.odb: $(TOP)/place.hash $(TOP)/2_3_scan.odb
 	$(call openroad_stage,bohorok_tex,place,$(TOP)/2_3_scan.odb)
@@ -141,8 +144,13 @@ check-floorplan: $(PARTITION)/3_place.odb
 
 # the partition through global placement, failing on unconstrained endpoints, unmatched
 # constraints, illegal macros and unconnected supplies
-ci-flow: $(PARTITION)/3_place.odb check-floorplan
+ci-flow: $(PARTITION)/3_place.odb
 	scripts/check_logs.sh $(PARTITION)
+
+# every CI step, on a build folder of its own when the clone has none
+ci:
+	@[ -d $(BUILD) ] || mkdir -p $(BUILD)
+	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) scripts/ci.sh
 
 clean-partition:
 	rm -rf $(PARTITION)

@@ -54,10 +54,10 @@ reason = "asynchronous reset pins, each synchronized in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.req_toggle_q", "u_register_file.ack_toggle_q", "u_register_file.core_ready_q", "u_register_port.port_running_q"]
+from = ["u_register_port.req_toggle", "u_register_port.running", "u_register_file.ack_toggle", "u_register_file.core_ready"]
 reason = "request and acknowledge toggles and the two domains' ready flags cross through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_port.req_addr_q", "u_register_port.req_wdata_q", "u_register_port.req_we_q", "u_register_file.rdata_q"]
+from = ["u_register_port.req_addr", "u_register_port.req_wdata", "u_register_port.req_we", "u_register_file.ack_rdata"]
 reason = "address, write data and read data are held while the toggle that qualifies them crosses"

@@ -28,6 +28,11 @@ model = ["tb/models/fakeram7_256x32.v"]
 name = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.v"]
 
+# the spine's memory, for the top-level bench that tests the partition in place
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -7,7 +7,7 @@ set corner slow
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
 }
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS fast FF typical TT} $corner]
 
 # standard cells, LVT first
 foreach vt {LVT RVT SLVT} {

@@ -11,7 +11,43 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
+
+# a strap pair that crosses a memory's side meets its M4 supply pins only in a sliver too narrow
+# for a via (PDN-0110), so the pairs are moved along the pitch until each stands 0.2 um clear of
+# every memory side
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set sides {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sides [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+  }
+}
+set pitch 5.4
+set pair_width [expr {0.12 + 0.072 + 0.12}]
+set strap_offset ""
+for {set step 0} {$step * 0.054 < $pitch} {incr step} {
+  set offset [expr {0.3 + 0.054 * $step}]
+  set clear 1
+  foreach side $sides {
+    set position [expr {fmod($side - ($core_x + $offset - 0.06) + 10 * $pitch, $pitch)}]
+    if {$position < $pair_width + 0.2 || $position > $pitch - 0.2} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    set strap_offset $offset
+    break
+  }
+}
+if {$strap_offset eq ""} {
+  error "no strap offset clears every memory side"
+}
+puts "grid: M5 straps at offset [format %.3f $strap_offset] um"
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
