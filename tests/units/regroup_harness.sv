@@ -289,13 +289,19 @@ module regroup_harness #(
         fail($sformatf("took %0d taps with issue held, expected %0d", accepted_count, DEPTH));
       end
 
-      // page match: the oldest tap on the last page, else the oldest
-      for (int i = 0; i < DEPTH + 4; i++) begin
+      // page match: the oldest tap on the last page, else the oldest. the issue and skid registers
+      // took the first two taps in their order of arrival, before the others came
+      for (int i = 2; i < DEPTH + 4; i++) begin
         int page;
-        page = (i >= DEPTH) ? 99 : ((i == 0) ? 7 : ((i % 3 == 1) ? 8 : ((i % 3 == 2) ? 7 : 9)));
+        page = (i >= DEPTH) ? 99 : ((i % 3 == 1) ? 8 : ((i % 3 == 2) ? 7 : 9));
         pages.push_back(page);
       end
-      expected_order(pages, 7, order);
+      expected_order(pages, 8, order);
+      foreach (order[i]) begin
+        order[i] += 2;
+      end
+      order.push_front(1);
+      order.push_front(0);
       issue_order.delete();
       ready_percent = 100;
       repeat (DEPTH + 12) @(posedge clk);

@@ -101,6 +101,10 @@ module texel_cache_tb;
   bit fill_in_order = 1'b0;
   int fill_hold = 0;
 
+  // beats of one line can be held back: no more than held_beats of them are sent
+  logic [26:0] held_line = '1;
+  int held_beats = 4;
+
   // taps to send, and taps in flight by id {slot, tap}
   tap_physical_t new_taps[$];
   int ready_replays[$];
@@ -298,7 +302,8 @@ module texel_cache_tb;
         choices.delete();
         for (int m = 0; m < 4; m++) begin
           for (int b = 0; b < 4; b++) begin
-            if (outstanding[m] && (fill_wait[m] == 0) && !beats_sent[m][b]) begin
+            if (outstanding[m] && (fill_wait[m] == 0) && !beats_sent[m][b]
+                && ((outstanding_line[m] != held_line) || ($countones(beats_sent[m]) < held_beats))) begin
               choices.push_back(4 * m + b);
             end
           end
@@ -320,6 +325,37 @@ module texel_cache_tb;
             all_sent[m] = 1'b1;
           end
         end
+      end
+    end
+  end
+
+  // a line's tag is written only once all sixteen of its words are in the banks
+  logic [3:0] bank_write;
+  logic [7:0] bank_row [4];
+  bit [15:0] words_in [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_bank_watch
+    assign bank_write[k] = dut.g_bank[k].ce && dut.g_bank[k].we;
+    assign bank_row[k] = dut.g_bank[k].addr;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int m = 0; m < 4; m++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (bank_write[k] && dut.miss_busy[m] && ({dut.miss_line[m][4:0], dut.miss_way[m]} == bank_row[k][7:2])) begin
+            words_in[m][4 * int'(bank_row[k][1:0]) + k] = 1'b1;
+          end
+        end
+      end
+      if (dut.tag_we && !dut.sweeping) begin
+        if (words_in[dut.fill_reg] != 16'hffff) begin
+          fail($sformatf("tag of line %h written with words %h in the banks", dut.miss_line[dut.fill_reg],
+                         words_in[dut.fill_reg]));
+        end
+      end
+      if (dut.do_allocate) begin
+        words_in[dut.free_reg] = '0;
       end
     end
   end
@@ -409,6 +445,9 @@ module texel_cache_tb;
   end
 
   task automatic sweep();
+    while (sweep_busy) begin
+      @(posedge clk);
+    end
     @(posedge clk);
     sweep_start <= 1'b1;
     @(posedge clk);
@@ -442,6 +481,7 @@ module texel_cache_tb;
   endtask
 
   int seed = 1;
+  string scenario = "all";
 
   initial begin
     issue_valid = 1'b0;
@@ -449,6 +489,8 @@ module texel_cache_tb;
     fill_valid = 1'b0;
     sweep_start = 1'b0;
     if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("scenario=%s", scenario)) begin
     end
     void'($urandom(seed));
 
@@ -461,96 +503,197 @@ module texel_cache_tb;
     if (issue_ready) begin
       fail("tap accepted after reset without a sweep");
     end
+
+    // a reset starts a sweep of its own
+    if (!sweep_busy) begin
+      fail("no sweep after reset");
+    end
     sweep();
 
-    // miss, then a hit on first access
-    send(line_at(5, 3), 3'd0, 2'd0);
-    drain("first miss");
-    expect_counts("first miss", 0, 1, 0);
-    send(line_at(5, 3), 3'd7, 2'd3);
-    send(line_at(5, 3), 3'd2, 2'd1);
-    drain("hit");
-    expect_counts("hit", 2, 0, 0);
+    if (scenario == "all") begin
+      // miss, then a hit on first access
+      send(line_at(5, 3), 3'd0, 2'd0);
+      drain("first miss");
+      expect_counts("first miss", 0, 1, 0);
+      send(line_at(5, 3), 3'd7, 2'd3);
+      send(line_at(5, 3), 3'd2, 2'd1);
+      drain("hit");
+      expect_counts("hit", 2, 0, 0);
 
-    // border taps pass in their turn
-    new_taps.push_back(make_border(take_id()));
-    send(line_at(5, 3), 3'd1, 2'd1);
-    new_taps.push_back(make_border(take_id()));
-    drain("border");
-    expect_counts("border", 1, 0, 0);
+      // border taps pass in their turn
+      new_taps.push_back(make_border(take_id()));
+      send(line_at(5, 3), 3'd1, 2'd1);
+      new_taps.push_back(make_border(take_id()));
+      drain("border");
+      expect_counts("border", 1, 0, 0);
 
-    // merge into a pending miss
-    send(line_at(6, 4), 3'd0, 2'd0);
-    send(line_at(6, 4), 3'd1, 2'd0);
-    send(line_at(6, 4), 3'd0, 2'd1);
-    drain("merge");
-    expect_counts("merge", 0, 1, 2);
+      // merge into a pending miss
+      send(line_at(6, 4), 3'd0, 2'd0);
+      send(line_at(6, 4), 3'd1, 2'd0);
+      send(line_at(6, 4), 3'd0, 2'd1);
+      drain("merge");
+      expect_counts("merge", 0, 1, 2);
 
-    // two misses to one set in flight, beats out of order and interleaved
-    fill_in_order = 1'b0;
-    fill_hold = 6;
-    send(line_at(7, 9), 3'd0, 2'd0);
-    send(line_at(8, 9), 3'd5, 2'd2);
-    drain("two misses to one set");
-    expect_counts("two misses to one set", 0, 2, 0);
-    send(line_at(7, 9), 3'd3, 2'd3);
-    send(line_at(8, 9), 3'd6, 2'd1);
-    send(line_at(7, 9), 3'd4, 2'd0);
-    drain("both ways kept");
-    expect_counts("both ways kept", 3, 0, 0);
+      // two misses to one set in flight, beats out of order and interleaved
+      fill_in_order = 1'b0;
+      fill_hold = 6;
+      send(line_at(7, 9), 3'd0, 2'd0);
+      send(line_at(8, 9), 3'd5, 2'd2);
+      drain("two misses to one set");
+      expect_counts("two misses to one set", 0, 2, 0);
+      send(line_at(7, 9), 3'd3, 2'd3);
+      send(line_at(8, 9), 3'd6, 2'd1);
+      send(line_at(7, 9), 3'd4, 2'd0);
+      drain("both ways kept");
+      expect_counts("both ways kept", 3, 0, 0);
 
-    // a third line to the set while both ways are owned waits, then replaces the older way
-    send(line_at(10, 11), 3'd0, 2'd0);
-    send(line_at(11, 11), 3'd0, 2'd0);
-    send(line_at(12, 11), 3'd0, 2'd0);
-    drain("full set");
+      // a third line to the set while both ways are owned waits, then replaces the older way
+      send(line_at(10, 11), 3'd0, 2'd0);
+      send(line_at(11, 11), 3'd0, 2'd0);
+      send(line_at(12, 11), 3'd0, 2'd0);
+      drain("full set");
 
-    // the order of the two replays decides whether the first line is evicted before it is read again
-    if ((count_miss < 3) || (count_miss > 5) || (count_hit != 0)) begin
-      fail($sformatf("full set: %0d misses and %0d hits", count_miss, count_hit));
+      // the order of the two replays decides whether the first line is evicted before it is read again
+      if ((count_miss < 3) || (count_miss > 5) || (count_hit != 0)) begin
+        fail($sformatf("full set: %0d misses and %0d hits", count_miss, count_hit));
+      end
+      expect_counts("full set", count_hit, count_miss, count_merge);
+      send(line_at(12, 11), 3'd1, 2'd1);
+      drain("full set hit");
+      expect_counts("full set hit", 1, 0, 0);
+
+      // every miss register busy
+      fill_hold = 40;
+      for (int s = 0; s < 6; s++) begin
+        send(line_at(20, 16 + s), 3'(s), 2'(s));
+      end
+      drain("miss registers full");
+      expect_counts("miss registers full", 0, 6, 0);
+      fill_hold = 0;
+
+      // sweep empties the tags
+      sweep();
+      send(line_at(5, 3), 3'd0, 2'd0);
+      drain("after sweep");
+      expect_counts("after sweep", 0, 1, 0);
+
+      // hits on one bank while beats stream in, which fills the beat queues
+      fill_in_order = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        send(line_at(30, 24 + s), 3'd4, 2'd2);
+      end
+      for (int i = 0; i < 60; i++) begin
+        send(line_at(5, 3), 3'(2 * ($urandom % 4)), 2'(2 * ($urandom % 2)));
+      end
+      drain("bank queue");
+      count_hit = 0;
+      count_miss = 0;
+      count_merge = 0;
     end
-    expect_counts("full set", count_hit, count_miss, count_merge);
-    send(line_at(12, 11), 3'd1, 2'd1);
-    drain("full set hit");
-    expect_counts("full set hit", 1, 0, 0);
 
-    // every miss register busy
-    fill_hold = 40;
-    for (int s = 0; s < 6; s++) begin
-      send(line_at(20, 16 + s), 3'(s), 2'(s));
+    if (scenario inside {"all", "reuse"}) begin
+      // compare reuse against a fill: taps reuse the held row of their set while the fill of that set
+      // reads and writes its tag row, in every cycle around it. a tap that still sees the victim line
+      // after the tag write would read the filled line's words
+      fill_in_order = 1'b0;
+      credit_delay = 1;
+      for (int offset = 0; offset < 8; offset++) begin
+        logic [26:0] victim_line;
+        logic [26:0] filled_line;
+        logic [26:0] kept_line;
+        victim_line = line_at(60 + 3 * offset, 20);
+        kept_line = line_at(61 + 3 * offset, 20);
+        filled_line = line_at(62 + 3 * offset, 20);
+        sweep();
+        send(victim_line, 3'd0, 2'd0);
+        drain("reuse: first way");
+        send(kept_line, 3'd0, 2'd0);
+        drain("reuse: second way");
+        send(victim_line, 3'd1, 2'd0);
+        send(kept_line, 3'd1, 2'd0);
+        drain("reuse: both ways hit");
+        expect_counts("reuse setup", 2, 2, 0);
+        held_line = filled_line;
+        held_beats = 3;
+        send(filled_line, 3'd2, 2'd1);
+        repeat (30) @(posedge clk);
+        held_beats = 4;
+        repeat (offset) @(posedge clk);
+        for (int i = 0; i < 4; i++) begin
+          send(filled_line, 3'(i + 4), 2'(i));
+          send(victim_line, 3'(i), 2'(i));
+        end
+        drain($sformatf("reuse at offset %0d", offset));
+        held_line = '1;
+        count_hit = 0;
+        count_miss = 0;
+        count_merge = 0;
+      end
     end
-    drain("miss registers full");
-    expect_counts("miss registers full", 0, 6, 0);
-    fill_hold = 0;
 
-    // sweep empties the tags
-    sweep();
-    send(line_at(5, 3), 3'd0, 2'd0);
-    drain("after sweep");
-    expect_counts("after sweep", 0, 1, 0);
-
-    // hits on one bank while beats stream in, which fills the beat queues
-    fill_in_order = 1'b1;
-    for (int s = 0; s < 4; s++) begin
-      send(line_at(30, 24 + s), 3'd4, 2'd2);
+    if (scenario inside {"all", "victim"}) begin
+      // victim under a hit: X hits way 0 while way 1 is owned by the pending fill of Y, Z misses in the set
+      // next and takes way 0, and Z's beats arrive back to back while taps to X keep coming. the taps
+      // to X must not hit way 0 once Z owns it
+      sweep();
+      send(line_at(70, 25), 3'd0, 2'd0);
+      drain("victim: way 0");
+      send(line_at(70, 25), 3'd1, 2'd1);
+      drain("victim: way 0 hit");
+      held_line = line_at(71, 25);
+      held_beats = 0;
+      send(line_at(71, 25), 3'd0, 2'd0);
+      repeat (12) @(posedge clk);
+      send(line_at(70, 25), 3'd3, 2'd2);
+      send(line_at(72, 25), 3'd0, 2'd0);
+      for (int i = 0; i < 24; i++) begin
+        send(line_at(70, 25), 3'(i), 2'(i >> 3));
+      end
+      repeat (60) @(posedge clk);
+      held_beats = 4;
+      drain("victim under a hit");
+      held_line = '1;
+      count_hit = 0;
+      count_miss = 0;
+      count_merge = 0;
     end
-    for (int i = 0; i < 60; i++) begin
-      send(line_at(5, 3), 3'(2 * ($urandom % 4)), 2'(2 * ($urandom % 2)));
-    end
-    drain("bank queue");
-    count_hit = 0;
-    count_miss = 0;
-    count_merge = 0;
 
-    // random traffic
-    fill_in_order = 1'b0;
-    for (int round = 0; round < 6; round++) begin
-      issue_gap_percent = (round % 3) * 20;
-      fill_percent = 30 + 20 * (round % 4);
-      credit_delay = 1 + (round % 5);
-      fill_hold = (round % 2) * 10;
-      random_traffic(600, 4 + 2 * round, 1 + round);
-      drain($sformatf("random round %0d", round));
+    if (scenario inside {"all", "queued"}) begin
+      // line complete only with its words in the banks: hits on bank 0 every cycle while the beats of
+      // another line arrive, so that its bank 0 words wait in the queue
+      send(line_at(80, 26), 3'd0, 2'd0);
+      drain("queued words: line in");
+      for (int offset = 0; offset < 6; offset++) begin
+        held_line = line_at(81 + offset, 27);
+        held_beats = 2;
+        send(line_at(81 + offset, 27), 3'd1, 2'd1);
+        repeat (20) @(posedge clk);
+        for (int i = 0; i < 40; i++) begin
+          send(line_at(80, 26), 3'(2 * (i % 4)), 2'(2 * ((i >> 2) % 2)));
+          if (i == 8 + offset) begin
+            held_beats = 4;
+          end
+          @(posedge clk);
+        end
+        drain($sformatf("queued words at offset %0d", offset));
+        held_line = '1;
+      end
+      count_hit = 0;
+      count_miss = 0;
+      count_merge = 0;
+    end
+
+    if (scenario == "all") begin
+      // random traffic
+      fill_in_order = 1'b0;
+      for (int round = 0; round < 6; round++) begin
+        issue_gap_percent = (round % 3) * 20;
+        fill_percent = 30 + 20 * (round % 4);
+        credit_delay = 1 + (round % 5);
+        fill_hold = (round % 2) * 10;
+        random_traffic(600, 4 + 2 * round, 1 + round);
+        drain($sformatf("random round %0d", round));
+      end
     end
 
     $display("delivered %0d taps, %0d replays, %0d fills", delivered, count_replay, count_fill_done);
