@@ -26,6 +26,7 @@ module depth_filter_tb;
     .scan_en(1'b0),
     .slot_available(slot_available),
     .slot_next(slot_next),
+    .alloc_offer(alloc_valid),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
     .alloc_pixel_tag(alloc_pixel_tag),
@@ -263,7 +264,7 @@ module depth_filter_tb;
     tick();
     check(slot_available && slot_next == 3'd0, "free slot after reset");
 
-    // latency: the result follows a slot's last texel by two cycles
+    // latency: the result follows a slot's last texel by three cycles
     alloc_valid = 1'b1;
     alloc_slot = slot_next;
     alloc_pixel_tag = 16'hbeef;
@@ -292,7 +293,7 @@ module depth_filter_tb;
       tick();
       start++;
     end
-    check(start == 0, $sformatf("result %0d cycles late", start));
+    check(start == 1, $sformatf("result %0d cycles after the last texel's cycle, want 1", start));
     check(res.visibility == 16'hffff, "saturation at 65536");
     tick();
 

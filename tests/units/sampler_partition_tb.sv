@@ -215,7 +215,7 @@ module sampler_partition_tb;
       tick();
     end
     $display("sampler_partition: lk_valid to res_valid %0d cycles", last_result_cycle - start);
-    check(last_result_cycle - start == 16, $sformatf("hit latency %0d cycles, lk_valid to res_valid", last_result_cycle - start));
+    check(last_result_cycle - start == 17, $sformatf("hit latency %0d cycles, lk_valid to res_valid", last_result_cycle - start));
     check(last_result == {16'h5678, 16'hffff}, $sformatf("second result %h", last_result));
 
     // a stream of hits, one lookup every four cycles

@@ -9,6 +9,7 @@ module tap_expander_tb;
   lookup_t lookup;
   logic slot_available;
   logic [2:0] slot_next;
+  logic alloc_offer;
   logic alloc_valid;
   logic [2:0] alloc_slot;
   logic [15:0] alloc_pixel_tag;
@@ -32,6 +33,7 @@ module tap_expander_tb;
     .lookup(lookup),
     .slot_available(slot_available),
     .slot_next(slot_next),
+    .alloc_offer(alloc_offer),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
     .alloc_pixel_tag(alloc_pixel_tag),
