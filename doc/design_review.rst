@@ -6,8 +6,9 @@ The architecture plan was reviewed against the statement of work before design w
 started, by working concrete cases through it and recomputing its budgets.
 Every finding below was shown with a failing case, and the plan was fixed
 before the RTL was written. Testbench runs are named by their plusargs,
-Murphi models by their file, and flow runs by the stage and level they
-cover.
+Murphi models by their section of the document Protocol models, and flow runs
+by their number in the run table. "Not covered yet" marks a check that has
+not been run.
 
 Findings on the plan
 ====================
@@ -30,10 +31,11 @@ Findings on the plan
      - serious
      - Every spine-partition stream (``lk_*``, ``res_*``, ``ptw_req_*``,
        ``miss_*``) runs on credits with a receiving buffer.
-     - ``test=backpressure`` (four partitions return results and line misses
-       while ``shd_res_ready`` and ``l2_req_ready`` toggle every cycle, every
-       result and request counted once), ``test=credits``,
-       ``model/protocol.m``
+     - ``test=backpressure`` (all four partitions send line misses and
+       return results while ``shd_res_ready`` and ``l2_req_ready`` toggle
+       every cycle in two of its phases, every result and request counted
+       once), ``test=credits`` (the same toggling with a lookup offered every
+       cycle), the message model
    * - R2
      - Every fallback step read the single-port page-table SRAM, so a stream
        whose level-2 page is absent and level-3 page resident needs two reads
@@ -41,45 +43,51 @@ Findings on the plan
      - serious
      - Two recent translations in registers, not-resident results included,
        skip the read and the fallback for a repeated page.
-     - ``test=workload``, whose fallback stream is inside the
-       ``lookups_per_cycle`` figure
+     - ``test=workload``, whose level-3 stream falls back to level 4 inside
+       the ``lookups_per_cycle`` window (0.9935 on the RTL of e71c460)
    * - R3
      - VPN 0x00013's entry is sector 2 of its 128-byte line, and a line
        address cannot say which sector to return.
      - minor
      - A page-table request carries its 32-byte sector address, and the
        sector returns in one beat.
-     - ``test=pagetable`` (page-table misses at every sector of a line)
+     - ``test=pagetable`` (misses at all eight entry positions of a sector,
+       and random pages across the map, whose sectors come back by their
+       sector address)
    * - R4
      - The flush waited for an idle unit while lookups were still accepted,
        so at one lookup a cycle it never ran and held the register port.
      - serious
      - A pending flush drops ``shd_req_ready`` at once, drains, sweeps and
        reopens. The ``FLUSH`` write is acknowledged without waiting.
-     - ``test=registers`` (a flush during a sustained stream completes, and
-       no later lookup uses a stale translation)
+     - ``test=registers`` (a flush during a stream completes, with a second
+       ``FLUSH`` write, a ``TEX_BASE`` write while it is pending and a new
+       page table from the drain on, so a stale translation gives a wrong
+       result)
    * - R5
      - Sixteen fill beats ahead of a hit stall it to about 33 cycles, so a
        figure taken from mixed traffic breaks the 22-cycle bound.
      - minor
      - ``hit_latency_cycles`` is measured in a run of its own into an idle
        unit.
-     - ``test=latency``
+     - ``test=latency`` (single lookups into the idle unit, each checked to
+       hit both caches)
    * - R6
      - The kit's SRAM models write the OR of old and new word, so a sweep over
        unknown memory leaves unknown valid bits in the four-state run.
      - minor
      - The wrappers name behavioural models whose write replaces the word.
-     - four-state reset simulation, gate-level runs of the testbench with
-       those models
+     - every testbench run, whose macros are those models; four-state reset
+       simulation not covered yet
    * - R7
      - The depth filter's slots sit behind a gate enabled only by traffic. A
        core reset in mid-traffic clears the valids, the enable falls, and the
        slots stay busy, so eight busy slots block ``lk_*`` for ever.
      - serious
      - ``clock_gate`` ORs its domain's synchronized reset into the enable.
-     - ``test=resets`` (core reset with every slot busy and misses pending),
-       four-state reset simulation
+     - ``test=slots`` (a core reset with every slot and lookup buffer entry
+       busy and fills pending, then traffic), ``test=resets`` (core resets in
+       mid-traffic); four-state reset simulation not covered yet
    * - R8
      - At S = 15 a fallback from level 15 went to level 16, held as 0, and at
        u = 1.0 a tap sat at page 256, held as 0. Both read a resident page of
@@ -87,8 +95,9 @@ Findings on the plan
      - serious
      - Such taps take the border value without a page lookup, so levels and
        page numbers never wrap.
-     - ``test=pagetable`` (S = 15 and level 15 with the page absent, u or v
-       at 0 and 1.0 at each edge)
+     - ``test=pagetable`` (S = 15 and level 15 with the page absent, directly
+       and by fallback from level 14, u and v at 0 and 1.0 on every edge at
+       four levels, and S = 10 with levels above S and fallback past S)
    * - R9
      - The 32x46 tag SRAM has no bit mask. Two misses to one set both read
        {P, Q}, the first fill writes {A, Q} and the second {P, B}, so P's valid
@@ -96,7 +105,10 @@ Findings on the plan
      - serious
      - Each tag write is a read-modify-write from a read in the cycle before,
        and fills to one set are serialized.
-     - ``model/pipeline.m``, ``test=misses`` (two misses to one set in flight)
+     - the pipeline model, ``test=misses`` (30 to 60% of lookups on lines of
+       one set, fills of 2 to 450 cycles; the bench does not check that the
+       case occurs), the texel cache's unit test (two misses to one set with
+       beats out of order)
    * - R10
      - A boundary register on ``scan_en`` hides the case analysis from the
        scan enable pins and the gates' test enables, and may itself be
@@ -104,8 +116,8 @@ Findings on the plan
      - minor
      - ``clk`` and the scan ports are not registered at the partition
        boundary.
-     - scan shift simulation through every chain, scan check on the placed
-       partition
+     - floorplan check script on the placed partition (chains); scan shift
+       simulation not covered yet
    * - R11
      - A 276 um trunk at SS needs about 215 ps at best (280 ps with the
        default clock wire RC), and a partition tree from its mid-edge pin to a
@@ -114,21 +126,22 @@ Findings on the plan
      - LVT named first for flops and clock buffers, clock wires on M5 to M7
        with their own RC, and a split of 230 ps to the partition pins and
        330 ps inside.
-     - clock tree run of the partition and of the top, measured by the
-       insertion and skew script
+     - not covered yet: no clock tree has been built
    * - R12
      - About 600 top pins at two-track spacing on M5 need 58 um, more than
        the 56 um spine foot.
      - minor
      - The foot's pins use M5 and M7.
-     - top floorplan and pin placement run, floorplan check script
+     - run 004 (597 pins, 299 on M5 and 298 on M7, on a 40.28 um spine);
+       the floorplan check script runs on the partition only
    * - R13
      - Banks centred at mid-height put the page-table SRAM 4 um past the
        partition's north edge.
      - minor
      - The macro column is stacked from the south (tag SRAM, banks,
        page-table SRAM) and takes 137 um of the 160 um height.
-     - partition floorplan run, floorplan check script
+     - runs 001 to 004 (column from 5.4 to 168.4 um in a 170.64 um
+       partition), floorplan check script
    * - R14
      - The derate on the clock paths (about 58 ps at 575 ps of insertion) was
        left out, and the ``lk_*`` pins lie up to 345 um from the foot, not
@@ -136,14 +149,15 @@ Findings on the plan
      - minor
      - The flop-to-flop budget is 888.9 - 27 - 0.10 x insertion ps, and the
        distances are corrected. The paths still close at about 410 ps.
-     - top placement run, flat timing across both levels
+     - run 004 (top placed with 3.1 ps of setup slack on the partition's
+       abstract); flat timing not covered yet
    * - R15
      - The outer bank column's staging registers add a cycle that every bank
        must match, and the latency count left it out.
      - minor
      - The latency table has the staging station for all four banks, 18
        cycles with four spare.
-     - ``test=latency``
+     - ``test=latency`` (18 cycles on the RTL of e71c460)
 
 Findings from a second reading
 ==============================
@@ -167,20 +181,23 @@ Findings from a second reading
        with the power of its own run by default, so the top's drop includes
        the four partitions. This is confirmed at the first routed top.
      - IR check of the first routed top, with the partitions' power in its
-       power report
-     - in the specification; test pending
+       power report; not covered yet
+     - To be confirmed at the first routed top.
    * - S2
      - Port budgets count from the mean clock arrival at the port registers,
        not from the ``clk`` pin. A neighbour whose registers are clocked
        earlier or later than the unit's port registers loses that difference
        from the budget.
      - serious
-     - The constraints count port delays from the mean clock arrival at the
-       registers. Integration must deliver ``clk`` to the neighbours'
-       registers at the same latency as the unit's port registers, or budget
-       the difference. The latency figure is given from the routed design.
-     - timing of the routed top, port skew at the port registers
-     - in the specification; test pending
+     - The constraints of both levels count port delays from the mean clock
+       arrival at the port registers (``at_mean_arrival``). Integration must
+       deliver ``clk`` to the neighbours' registers at the same latency as
+       the unit's port registers, or budget the difference (Bohorok-TEX
+       interfaces, section Port timing).
+     - timing of the routed top, port skew at the port registers; not
+       covered yet
+     - In the constraints and the interface. The latency figure is given
+       after the first routed top.
    * - S3
      - Fill credits pulsed right after reset are lost if the fabric leaves
        reset later than the unit. The fabric then never sends a fill beat,
@@ -189,14 +206,21 @@ Findings from a second reading
      - Credits are returned only after the post-reset sweep, at least 256
        cycles after the core reset is released. The fabric must be counting
        by then.
-     - ``test=resets``, with the fabric released early and late
-     - in the specification; test pending
+     - ``test=resets``, whose fabric model is released 3 cycles before and
+       200 cycles after ``rst_n`` rises and drops credits while in reset,
+       and ``test=slots`` (5 cycles before, 60 after); both check that no
+       credit comes before the sweep ends and that the fabric holds four
+     - In the RTL: the fill buffer owes its four credits from reset and
+       pulses them, one a cycle, once the spine's sweep and all four
+       partitions' ``evt_sweep_done`` pulses are in, about 268 cycles after
+       the release. Covered.
    * - S4
      - Fills stealing tap cycles limit a page-coherent stream to about 0.89
        lookups a cycle.
      - serious
-     - A fill beat buffer writes each bank's word in a cycle when the tap uses
-       another bank. A tap on the previous tap's line reuses its tag compare,
-       which frees tag SRAM cycles for the tag read-modify-write.
-     - ``test=workload``, whose sustained stream includes line misses
-     - in the specification; test pending
+     - A four-word fill queue for each bank writes each word when no tap
+       reads that bank. A tap on the set of the tap before it reuses the held
+       tag row, which frees tag SRAM cycles for the tag read-modify-write.
+     - ``test=workload``, whose sustained stream drifts onto new lines
+     - In the RTL. The workload run with line misses measured
+       ``lookups_per_cycle`` 0.9935 on the RTL of e71c460. Covered.

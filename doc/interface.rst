@@ -10,9 +10,6 @@ credit-based boundary. Formats of lookups, results, page-table entries and
 texel lines are given in the Bohorok-TEX specification, section Function and
 section Memories.
 
-Text marked ``[open: ...]`` depends on the RTL or on a routed design and is
-completed from them.
-
 Top ports
 =========
 
@@ -161,8 +158,10 @@ Top ports
      - ``clk`` [7:0], ``reg_clk`` [8]
      - scan chain outputs
 
-Every functional output is driven straight from a register. While
-``reg_rst_n`` is asserted, ``reg_ack`` is 0 and no register request is taken. ``scan_out`` is
+Every functional output is driven straight from a register, and the
+``l2_fill_*`` inputs go into an input register with no logic in front of it.
+From at most four ``reg_clk`` edges after ``reg_rst_n`` falls until it is
+released, ``reg_ack`` is 0 and no register request is taken. ``scan_out`` is
 driven by the last flop of its chain after stitching. While the core is in
 reset or in its post-reset sweep, ``shd_req_ready``, ``shd_res_valid``,
 ``l2_req_valid`` and ``l2_fill_credit`` are 0.
@@ -239,8 +238,15 @@ A beat that arrives in the same cycle as a credit pulse is counted against
 the credit count held before that cycle. The fabric is reset with the core,
 so no beat is in flight across a core reset.
 
-The cycles from a beat's arrival to the credit pulse for its entry are
-[open: from the ``fill_return`` RTL].
+A beat is taken into an input register in the cycle after it arrives and
+then leaves the fill buffer, or passes it when the buffer is empty, oldest
+first. A texel beat leaves at once for the partition, whose ``fill_valid``
+rises two cycles after the beat was on the pins. A page-table sector leaves
+when the second-level page-table cache can take it. The credit for the entry
+is pulsed two cycles after the beat leaves, or later when several credits are
+owed, since credits go out one a cycle. A beat that passes an empty buffer is
+therefore credited three cycles after it arrives (a beat in cycle c, the
+pulse in cycle c + 3), so four credits keep one beat a cycle flowing.
 
 Register port
 =============
@@ -254,15 +260,18 @@ The register port uses a four-phase handshake on ``reg_clk``:
    ``reg_wdata`` stable, and holds them until ``reg_ack`` rises.
 2. The unit performs the access in the ``clk`` domain and raises ``reg_ack``.
    For a read, ``reg_rdata`` is valid in the cycle in which ``reg_ack``
-   rises and stays valid while ``reg_ack`` is high.
+   rises and stays valid while ``reg_ack`` is high. A write returns
+   ``reg_rdata`` = 0.
 3. The requester drops ``reg_req``.
 4. The unit drops ``reg_ack``. The requester sends no new request until it
    has seen ``reg_ack`` low.
 
-The request crosses into ``clk`` through a two-flop synchronizer, and the
-address and data are captured there while the requester holds them. The
-acknowledge returns through a two-flop synchronizer in ``reg_clk`` with the
-read data held stable. Counting the input register, the two synchronizers,
+The unit registers ``reg_we``, ``reg_addr`` and ``reg_wdata`` in the
+``reg_clk`` domain when it takes the request, and holds them while a request
+toggle crosses into ``clk`` through a two-flop synchronizer. The ``reg_clk``
+side takes a request only while a synchronized copy of the core's ready flag
+is set. The acknowledge toggle returns through a two-flop synchronizer in
+``reg_clk`` with the read data held stable. Counting the input register, the two synchronizers,
 the access and the output register, ``reg_ack`` rises at most five
 ``reg_clk`` cycles after ``reg_req`` (50 ns) and falls at most five after
 ``reg_req`` falls, when the core is out of reset and its sweep and
@@ -333,7 +342,7 @@ not listed read 0 and ignore writes.
      - ``STATUS``
      - RO
      - 3:0
-     - 0x1 during the post-reset sweep
+     - 0
      - see the status table
    * - 0x010
      - ``EVT_LOOKUPS``
@@ -397,17 +406,22 @@ on any write, whatever the data.
 Configuration and flush
 -----------------------
 
-A configuration write applies to every lookup accepted after its
-acknowledge. Lookups in flight may see the old or the new value, so software
-changes ``CONTROL``, ``TEX_BASE``, ``PT_BASE_LO`` or ``PT_BASE_HI`` and then
-flushes. A change of the page table in memory also needs a flush.
+A configuration write takes effect when the ``clk`` side performs it, which
+is before ``reg_ack`` rises. It applies to every lookup accepted after its
+acknowledge. Lookups accepted while the write is in progress, and lookups in
+flight, may see the old or the new value, so software changes ``CONTROL``,
+``TEX_BASE``, ``PT_BASE_LO`` or ``PT_BASE_HI`` and then flushes. A change of
+the page table in memory also needs a flush.
 
-A write of 1 to ``FLUSH`` sets it. ``shd_req_ready`` then falls, and the
-write is acknowledged without waiting for the flush. Every lookup accepted
-before ``shd_req_ready`` fell returns its result. When no L2 request is
-outstanding, the page-table caches, tag valid bits and recent translations
-are swept. ``shd_req_ready`` then rises and ``FLUSH`` reads 0. Software polls
-``FLUSH`` or ``STATUS``\ [1] for the end.
+A write of 1 to ``FLUSH`` sets it. ``shd_req_ready`` is 0 from the cycle
+after the ``clk`` side performs the write, and the write is acknowledged
+without waiting for the flush. Every lookup accepted up to that cycle returns
+its result. When every accepted lookup has delivered its result, no L2
+request is waiting or has beats still due, the fill buffer is empty and the
+second-level page-table cache is idle, the page-table caches, tag valid bits
+and recent translations are swept. ``FLUSH`` then reads 0 and
+``shd_req_ready`` rises again. Software polls ``FLUSH`` or ``STATUS``\ [1]
+for the end.
 
 Status
 ------
@@ -418,21 +432,27 @@ Status
    * - bit
      - meaning
    * - 0
-     - sweep in progress, after reset or in a flush
+     - sweep in progress in a flush
    * - 1
      - flush pending
    * - 2
-     - lookups in flight
+     - lookups accepted and not yet delivered
    * - 3
-     - L2 requests outstanding
+     - an L2 request waiting or with beats still due, or the fill buffer not
+       empty
 
 Counters
 --------
 
 Counters are 32 bits and wrap. Events of several partitions in one cycle
-are all counted. An event reaches its counter a few cycles after it takes
-place, through registers, [open: the delay, from the RTL]. A counter read
-after the unit has been idle for that delay counts every event before it.
+are all counted. An event reaches its counter through registers. A lookup is
+counted two cycles after its transfer on ``shd_req``, a result two cycles
+after its transfer on ``shd_res``, and a sector fetch two cycles after its
+request enters the L2 request register. A partition's event pulse is
+registered at the partition boundary and once more at the spine, so it is
+counted at most four cycles after the unit that sees it decides it. A
+counter read after the unit has been idle for four cycles counts every event
+before it.
 
 Requests that meet
 ==================
@@ -444,30 +464,37 @@ Requests that meet
    * - case
      - outcome
    * - a counter write and an event of that counter in the same cycle
-     - The counter is cleared. Whether the event is counted after the clear is
-       free.
+     - The counter is cleared, and the event is not counted.
    * - a configuration write with lookups in flight
-     - Lookups accepted after the acknowledge use the new value. Lookups in
-       flight may use either value.
+     - Lookups accepted after the acknowledge use the new value. Lookups
+       accepted while the write is in progress, and lookups in flight, may
+       use either value.
    * - a ``FLUSH`` write while a flush is pending
      - It joins the pending flush, and no second sweep follows.
    * - a configuration write while a flush is pending
      - It is performed at once. No lookup is accepted before the flush ends, so
        every later lookup uses the new value.
    * - a register request meets a core reset
-     - No acknowledge is given until the core reset and its sweep end. The
-       access is then performed, on the reset values.
+     - A request that the ``clk`` side has not performed when the reset takes
+       effect gets no acknowledge until the core reset and its sweep end. It
+       is then performed, on the reset values. An access performed before the
+       reset took effect is acknowledged as stated under Handshake, and a
+       write's effect is then cleared by the reset.
    * - a register request meets a ``reg_rst_n`` reset
-     - No acknowledge is given for it. If the ``clk`` side had performed it
-       before the reset, its effect stays, otherwise it never happens, and
-       which of the two is free. A request still held high when the reset ends
-       is performed as a new request.
+     - No acknowledge is given for it. It is performed once or not at all,
+       and which of the two is free. The core keeps running. A request still
+       held high when the reset ends is performed as a new request.
    * - a ``FLUSH`` write meets a core reset
      - A flush that is pending when the core reset arrives is dropped. The
        post-reset sweep clears the same state.
    * - two partitions miss the same texel line
      - Each partition sends its own request with its own id, and each
        receives its own four beats. Their order is free.
+   * - two partitions miss the same page-table sector
+     - A partition whose lookup in the second-level cache comes after the
+       first sector is written hits. Otherwise each sends its own request
+       with its own id, and the sector is fetched twice. Sector requests go
+       out lowest-numbered partition first.
    * - beats of several requests at once
      - Beats of different ids interleave freely, and the beats of one line
        come in any order.
@@ -627,30 +654,64 @@ cycle leave the count unchanged. No count ever exceeds its depth.
      - spine
      - ``LK_DEPTH`` = 4
      - 0
-     - the tap expander takes the lookup from the partition's buffer. After
-       reset the partition pulses four credits once its sweep ends.
+     - the tap expander takes the lookup, from the partition's buffer or
+       straight from the boundary register. After reset the partition pulses
+       four credits, one a cycle, once its first sweep ends.
    * - ``res_*``
      - partition
      - ``RES_DEPTH`` = 4
      - 4
-     - the result collector moves the result out of the partition's buffer
+     - the result collector loads that partition's result into its output
+       register, from the buffer or straight through
    * - ``ptw_req_*``
      - partition
      - 1
      - 1
-     - the second-level page-table cache takes the miss
+     - the second-level page-table cache sends the reply, in the same cycle
+       as ``ptw_rsp_valid``. The request stays in its one-entry buffer until
+       then.
    * - ``miss_*``
      - partition
      - ``MISS_DEPTH`` = 2
      - 2
-     - the miss arbiter takes the line miss from its buffer
+     - the miss arbiter loads the line miss from its two-entry buffer into
+       the L2 request register
 
-A credit pulse leaves the receiver from its boundary or spine register one
-cycle after the entry frees. A credit to the partition is registered again at
-its boundary, so it is counted one cycle later than a credit to the spine.
-The cycles of each loop on a hit are [open: from the RTL and the
-``test=credits`` run]. The lookup loop must stay within 16 cycles so that four
-lookup credits cover a partition's rate of one lookup in four cycles.
+A credit pulse leaves the receiver from a register in the cycle after the
+entry frees, except that the page-table credit comes with the reply. Every
+credit is registered again on arrival, at the partition's boundary or at the
+spine's input, before it is counted. The loop of each stream, from a
+transfer to the first transfer that can reuse its credit when the receiver
+frees the entry at once, is counted at the partition's pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - stream
+     - loop (cycles)
+     - path
+   * - ``lk_*``
+     - 5
+     - boundary register, take, ``lk_credit`` register, spine credit
+       register, count and ``shd_req_ready``
+   * - ``res_*``
+     - 4
+     - output register load, ``res_credit`` register, boundary register,
+       count
+   * - ``ptw_req_*``
+     - 6
+     - second-level cache read and check, reply with its credit (three
+       cycles after ``ptw_req_valid`` on a hit), boundary register, count
+   * - ``miss_*``
+     - 6
+     - buffer, load into the L2 request register, ``miss_credit`` register,
+       boundary register, count in the texel cache, two output registers
+
+The lookup loop must stay within 16 cycles so that four lookup credits cover
+a partition's rate of one lookup in four cycles, and it takes 5. A sector
+fetch that misses in the second-level cache is answered one cycle after the
+second of its two row writes.
 
 The page-table reply and fill beats are always accepted, because a partition
 has only one page-table miss outstanding and its miss registers own the
@@ -693,7 +754,11 @@ count from the mean clock arrival at the port registers, not from the
 ``clk`` pin. Integration must therefore deliver ``clk`` to the neighbouring
 blocks' registers at the same latency as the unit's own port registers, or
 budget the difference in the neighbour's port delay. The clock latency from
-the ``clk`` pin to the port registers is [open: from the routed top].
+the ``clk`` pin to the port registers is given after the first routed top.
 
-The top's pins are on the south edge at the spine's foot, on M5 and M7, in
-the shader core's pin order: [open: the pin order, written at RTL freeze].
+The top's pins are on the south edge at the spine's foot, alternately on M5
+and M7, in the shader core's pin order. That order is written down here at
+RTL freeze and then held. Until then the floorplan places the groups from
+west to east in this order: L2 fill, L2 request, ``rst_n``, ``clk`` and the
+scan ports, shader request, shader result, and the register port with
+``reg_rst_n`` and ``reg_clk``.

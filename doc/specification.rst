@@ -10,9 +10,6 @@ and returns a 16-bit visibility. It is built in ASAP7 at 1.125 GHz (period
 888.9 ps) as a top level, ``bohorok_tex``, which holds a spine and four
 copies of one hardened partition, ``sampler_partition``.
 
-Text marked ``[open: ...]`` depends on the RTL or on a routed design and is
-completed from them.
-
 Names
 =====
 
@@ -119,9 +116,11 @@ Results leave in any order, and the pixel tag identifies them.
      - ALWAYS
      - always
 
-The compare is an IEEE 754 comparison of the two FP32 values, so +0 equals
--0, every ordered compare (LESS, EQUAL, LEQUAL, GREATER, GEQUAL) is false when
-either value is NaN, and NOTEQUAL is true when either value is NaN.
+The compare is an exact IEEE 754 comparison of the two FP32 values, so +0
+equals -0, every ordered compare (LESS, EQUAL, LEQUAL, GREATER, GEQUAL) is
+false when either value is NaN, and NOTEQUAL is true when either value is NaN.
+NEVER and ALWAYS do not look at the values. Denormal depths are compared by
+value. Unlike the coordinates, they are not taken as zero.
 
 Tap arithmetic
 --------------
@@ -195,10 +194,20 @@ Translation path
 A tap's translation is looked up, in order, in the partition's two recent
 translations, the partition's first-level page-table cache, the spine's
 second-level page-table cache and the page table in memory. The two recent
-translations hold VPN, resident bit and PPN and are replaced oldest first. They hold not-resident results too, so a
-repeated fallback skips its SRAM reads. A first-level miss blocks the
-partition's translator until the spine replies. The reply is written into the
-first-level cache, resident or not, and the tap goes on with it.
+translations hold VPN, resident bit and PPN. They hold not-resident results
+too, so a repeated fallback skips its SRAM reads. A first-level hit and a
+page-table reply are both entered. An entry with the same VPN is updated in
+place, otherwise the older entry is replaced. When a reply and a first-level
+hit arrive in the same cycle, the reply is entered. The sweep clears both
+entries.
+
+A first-level miss blocks the partition's translator until the spine replies.
+While the miss is outstanding no tap is issued to the first-level cache. The
+missing tap waits in a two-entry retry queue, and so does a tap that needs a
+fallback step after a first-level read. The reply is written into the
+first-level cache and the recent translations, resident or not, and the
+waiting tap is issued again from the retry queue ahead of new taps. Taps can
+therefore leave the translator out of order.
 
 Units
 =====
@@ -225,7 +234,7 @@ Units
      - 7,000
    * - partition
      - ``texel_cache``
-     - tag SRAM (32x46), four data banks (256x64), LRU, four miss registers with merge, fill beat buffer
+     - tag SRAM (32x46), four data banks (256x64), LRU, four miss registers with merge, a fill queue for each bank
      - 6,000
    * - partition
      - ``depth_filter``
@@ -268,13 +277,31 @@ SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_256x64``,
 
 Inside the partition, units pass taps on valid/ready, except that the texel
 cache hands every texel to the depth filter without back-pressure. The
-regroup buffer issues one tap a cycle. It prefers a tap on the same physical
-page (line address bits 26:9) as the tap issued last, and otherwise issues
-the oldest. Page match and issue are decided in one cycle, and a tap that
-arrives at an empty buffer issues in the same cycle. A tap that the texel
-cache reports as waiting for a fill comes back to the buffer with its miss
-register number and becomes eligible again when that miss register's fill is
-complete. Border taps pass every unit in order and are issued like others.
+depth filter sums a lookup's taps in any order, so taps need not keep their
+order between units.
+
+The regroup buffer issues one tap a cycle into its issue register. The last
+page is the physical page (line address bits 26:9) of the last tap issued
+that is not a border tap. Page match and issue are decided in one cycle, in
+this order of choice:
+
+1. the oldest eligible stored tap on the last page, where a border tap
+   matches any page;
+2. the oldest eligible stored tap;
+3. the arriving tap, when no stored tap is eligible, so that a tap that
+   arrives at an empty buffer is issued in the cycle it arrives.
+
+An arriving tap that is not issued is stored and takes part in the choice
+from the next cycle. A skid register behind the issue register takes the
+chosen tap while the texel cache holds the issue register. A tap that the
+texel cache reports as waiting for a fill comes back with its miss register
+number and is stored in the next cycle, as older than every entry held. No
+arriving tap is taken in that cycle. The tap becomes eligible again when that
+miss register's fill is complete, and it is stored eligible if the fill
+completes as it comes back. The buffer takes an arriving tap only while its
+stored taps, its issue and skid registers and the taps sent to the texel
+cache in the last three cycles that are not border taps number fewer than
+``REGROUP_DEPTH``, so a tap that comes back always has an entry.
 
 Each partition takes one tap per cycle on a page-coherent stream. A lookup has
 four taps, so four partitions sustain one lookup per cycle. The depth
@@ -351,8 +378,8 @@ address staging of cycle 10 exists because the outer bank column's address
 registers sit in the channel between the two bank columns. Every bank takes
 the same stage, so all four banks return data in the same cycle.
 
-The latency measured in the ``test=latency`` run is [open: figure from the
-testbench].
+The measured latency is 18 cycles in the bench's latency run on the RTL of
+e71c460 (``test=latency``).
 
 Memories
 ========
@@ -508,37 +535,80 @@ LRU state is one bit per set, held in flops.
 Texel cache operation
 ---------------------
 
-A tap that hits reads its bank word and hands the texel to the depth filter.
-A tap that misses takes a free miss register, which sends a line miss to the
-spine, and the tap returns to the regroup buffer to wait. A tap whose line
-already has a pending miss register merges into it without a second request.
-A partition has four miss registers.
+A tap is read from the tag SRAM in the cycle after its issue and compared in
+the next. A tap on the same set as the last tap taken before it reuses the
+row held from that tap instead of reading the SRAM. Every tag write to that
+set also updates the held row, and a row written in the cycle of a compare is
+forwarded to it. A tap that hits reads its bank word within two cycles of its
+compare and hands the texel to the depth filter. No tap is held anywhere
+after its compare. A hit on a way that a busy miss register owns counts as a
+miss, because the fill of that way may already be under way.
 
-Fill beats enter a small beat buffer. Each bank's word is written in a cycle
-when the tap being read uses another bank. When the buffer would overflow,
-taps stall for one cycle and the pending words are written. A tap whose line
-equals the previous tap's line, with no fill to that set in between, reuses
-the previous tag compare, which frees tag SRAM cycles for the tag
-read-modify-write. A fill is complete when its four beats are written and
-its tag row is updated. Its waiting taps then become eligible in the regroup
-buffer.
+A tap that misses is handled in this order:
 
-The beat buffer's depth, the victim choice and the cycle of the tag write are
-[open: from the texel cache RTL and the pipeline model].
+1. It merges into a busy miss register on the same line, whether or not that
+   register's line miss has been sent (``EVT_MISS_MERGES``).
+2. It takes the lowest-numbered free miss register if the set has a victim
+   way. The register records the line and the way, and no tag is written
+   yet.
+3. It waits on the lowest-numbered busy miss register of its own set,
+   otherwise on the lowest-numbered busy miss register.
+
+In every case the tap goes back to the regroup buffer with the miss register
+number and becomes eligible when that register's fill completes. A tap that
+waited without a register then misses again and takes its turn. The texel
+cache never stalls on a miss.
+
+The victim is the LRU way if it is neither owned by a busy miss register nor
+fresh, otherwise the other way under the same condition. A way is fresh from
+its fill until a tap hits it, so that the taps waiting for a fill cannot be
+starved by later misses to the same set. When no miss register is busy,
+nothing is waited for and the LRU way is taken even if it is fresh. The LRU
+bit is updated by every hit and by every fill completion, which makes the
+filled way the most recent.
+
+Line misses leave one a cycle, from the lowest-numbered register not yet
+sent, while the texel cache holds a line-miss credit (``MISS_DEPTH``).
+
+Each bank has a fill queue of four words. A word of a fill beat is written
+into its bank in the cycle it arrives unless a tap reads that bank in that
+cycle or older words of that bank wait. Otherwise it joins the bank's queue,
+whose head is written in the next cycle in which no tap reads the bank. A tap
+is refused at issue when its bank's queued words and the taps already on
+their way to that bank number four or more, so every word finds room.
+
+A fill is complete when all four beats have arrived and no word of the line
+is left in a bank queue. Completions are made one at a time, the
+lowest-numbered register first. The tag row is read in one cycle and written
+in the next with only the filled way changed (valid, with the new tag), and
+the miss register is free from the write. During those two cycles a tap that
+cannot reuse the held row is not taken, so fills to one set are serialized
+and no fill writes back a stale copy of the other way.
+
+The texel cache's sweep takes 32 cycles. It clears the tag rows, LRU and
+fresh bits, miss registers, bank queues and the held row.
 
 Sweep and flush
 ===============
 
 The first-level page-table caches (256 rows), the tag SRAMs (32 rows), the
 second-level page-table cache (256 rows) and the recent translations are
-cleared by a sweep after every core reset and on every flush. No lookup is
-accepted during a sweep. A sweep takes at least 256 cycles.
+cleared by a sweep after every core reset and on every flush. A partition
+starts its sweep in the first cycle after its reset or on ``cfg_flush``, and
+pulses ``evt_sweep_done`` when its translator and texel cache have both
+finished. A partition buffers lookups that arrive during a sweep but takes
+none of them. In the second-level cache the sweep has priority over fill
+writes, and fill writes over lookups. A sweep takes at least 256 cycles.
 
-A flush is started by writing 1 to ``FLUSH`` bit 0. ``shd_req_ready`` falls at
-once, every accepted lookup returns its result, and the unit waits until no
-L2 request is outstanding. The spine then pulses ``cfg_flush`` to every
-partition, the sweep runs as after a reset, ``shd_req_ready`` rises again and
-``FLUSH`` reads 0. Because the flush closes the request port
+A flush is started by writing 1 to ``FLUSH`` bit 0. If the write is performed
+in the ``clk`` domain in cycle w, ``shd_req_ready`` is 0 from cycle w+1 and
+``FLUSH`` reads 1. The unit is drained when every accepted lookup has
+delivered its result, no L2 request is waiting or has beats still due, the
+fill buffer is empty and the second-level page-table cache is idle. The spine
+then pulses ``cfg_flush`` to all four partitions and starts the sweep of the
+second-level cache on the same edge. When that sweep has ended and all four
+``evt_sweep_done`` pulses have arrived, ``FLUSH`` reads 0 and
+``shd_req_ready`` can rise again. Because the flush closes the request port
 before draining, it completes under a steady lookup stream.
 
 Hazards
@@ -555,68 +625,89 @@ results are those of the reference model.
    * - case
      - outcome
    * - a tap hits a line while the fill of its victim way begins
-     - The tap reads the texels of the line it hit. No word of the new line is
-       written into that way between the tap's tag compare and its bank read.
-       Whether the tap hits the old line or misses after the tag write is
-       free, and only ``EVT_TEXEL_HITS`` and ``EVT_LINE_MISSES`` differ.
-       [open: the cycle of the victim's tag write, from the texel cache RTL]
+     - A tap compared before the miss takes the way hits and reads the old
+       line. It reads its bank within two cycles of the compare, while the
+       first word of the new line can reach the bank only after the line
+       miss has crossed the spine and the fabric. From the cycle the miss
+       takes the way, a tap to the old line misses, because the way is owned,
+       and fetches the line again into another way or waits. No tag is
+       written until the fill completes.
    * - a second miss to a line with a pending miss register
-     - The tap merges into that miss register (``EVT_MISS_MERGES``), sends no
-       request, and becomes eligible again when that fill is complete.
+     - The tap merges into that miss register (``EVT_MISS_MERGES``), whether
+       or not its line miss has been sent. It sends no request and becomes
+       eligible again when that fill is complete. A tap that merges in the
+       cycle of that fill's tag write is stored eligible.
    * - two misses to one set in flight
-     - Both misses hold their own miss registers and requests. Their fills are
-       serialized, and each tag write keeps the other way as read in the cycle
-       before it, so neither fill erases the other. The order of the two fills
-       is the order in which their beats complete and is free. A waiting tap
-       whose line has already been replaced again when it issues misses again.
+     - Each takes its own miss register and sends its own request. The
+       second takes the other way as its victim, because the first way is
+       owned. If the other way is fresh, the second tap waits on the first
+       register instead. The fills complete one at a time, in the order in
+       which their last words reach the banks, which is free. Each tag write
+       keeps the other way as read in the cycle before it, so neither fill
+       erases the other. A waiting tap whose line has been replaced again
+       when it issues misses again.
    * - all four miss registers busy
-     - A tap that misses and cannot merge returns to the regroup buffer and
-       retries. [open: whether it waits for any fill or retries at once, from
-       the texel cache RTL]
+     - A tap that misses and cannot merge waits on the lowest-numbered busy
+       register of its set, otherwise on the lowest-numbered busy register.
+       It becomes eligible when that fill completes and then misses again.
+       The same holds when both ways of the set are owned.
    * - a tap falls back across levels while a page-table miss is pending
-     - The translator has one blocking miss, so the tap and every tap behind
-       it wait. The reply is written into the first-level cache. A resident
-       reply translates the tap. A not-resident reply starts the next fallback
-       step, which may send the next miss. Taps leave the translator in order.
+     - The translator has one blocking miss. No tap is issued to the
+       first-level cache until the reply, and the missing tap and at most one
+       tap checked behind it wait in the retry queue. The reply is written
+       into the first-level cache and the recent translations. The missing
+       tap is issued again first: a resident reply translates it, and a
+       not-resident reply starts the next fallback step, which may send the
+       next miss. Taps may leave the translator out of order.
    * - two partitions miss on one page-table sector
-     - Each partition receives the entry from memory. Two fetches of one
-       sector write the same data, so their order is free. [open: whether the
-       second request waits for the first fetch, from the spine RTL]
+     - Each partition's miss is looked up in the second-level cache on its
+       own, and misses are not merged across partitions. A lookup made after
+       the first sector's rows are written hits. One made before sends its own
+       request, so the sector is fetched twice and ``EVT_L2PT_MISSES`` counts
+       two. Sector requests go out lowest-numbered partition first. Both
+       fetches write the same data, so their order is free.
    * - a flush with lookups in flight
-     - Every lookup accepted before ``shd_req_ready`` fell returns its
-       result, translated with the state before the flush. No lookup is
+     - Every lookup accepted up to the cycle of the ``FLUSH`` write returns
+       its result, translated with the state before the flush. No lookup is
        accepted until the sweep ends.
    * - a configuration write with lookups in flight
-     - The value applies to every lookup accepted after the write's
-       acknowledge. A lookup in flight may see either value, so software
-       changes ``CONTROL``, ``TEX_BASE`` or ``PT_BASE`` and then flushes.
+     - The value takes effect when the ``clk`` side performs the write, which
+       is before ``reg_ack`` rises. It applies to every lookup accepted after
+       the acknowledge. A lookup accepted while the write is in progress, or
+       in flight, may see either value, so software changes ``CONTROL``,
+       ``TEX_BASE`` or ``PT_BASE`` and then flushes.
    * - a ``FLUSH`` write while a flush is pending
-     - It joins the pending flush. No second sweep follows.
+     - It merges with the pending flush. No second sweep follows.
    * - a spine-partition credit return and a new transfer in the same cycle
      - Both take effect. The counter's next value is the count plus the credit
        minus the transfer, so it is unchanged.
    * - a register request meets a core reset
-     - The request gets no acknowledge until the core reset and its sweep
-       end. It is then performed on the reset configuration.
+     - The ``clk`` side performs no access while the core is in reset or in
+       its post-reset sweep, and the ``reg_clk`` side launches no request
+       until it has seen the core ready. The held request is performed after
+       the sweep, on post-reset values. An access that the ``clk`` side
+       performed before the reset took effect is still acknowledged, and a
+       write's effect is then cleared by the reset.
    * - a register request meets a ``reg_rst_n`` reset
-     - The request gets no acknowledge. If the ``clk`` side had already
-       performed it, its effect stays, otherwise it never happens, and which
-       of the two is free. A request still asserted when the reset ends is
-       performed as a new request.
+     - The core keeps running. The request gets no acknowledge, and it is
+       performed once or not at all, which of the two is free. A request
+       still asserted when the reset ends is performed as a new request.
    * - credits across a core reset
      - The fabric is reset with the core, so no fill beat or L2 request is in
        flight across the reset. Every credit counter returns to its reset
-       value, the spine before the partitions. The partitions return their
-       lookup credits and the unit its four fill credits only after the
-       post-reset sweep, so no credit sent before the reset is counted after
-       it.
+       value, the spine before the partitions. A credit that a partition sent
+       before its own reset reaches the spine while the spine is still in
+       reset and is dropped. The partitions return their lookup credits and
+       the unit its four fill credits only after the post-reset sweep, so no
+       credit sent before the reset is counted after it.
    * - the regroup buffer full of taps waiting for fills
-     - The buffer accepts no tap, the translator and the tap expander stall,
-       the partition's lookup buffer fills and its lookup credits stop, and
-       the spine sends lookups to the other partitions. Fills never wait for
-       the regroup buffer, because fill beats are always accepted and the
-       fill buffer drains without it, so the waiting taps become eligible as
-       their fills complete.
+     - The buffer takes no arriving tap, the translator and the tap expander
+       stall, the partition's lookup buffer fills and its lookup credits stop,
+       and the spine sends lookups to the other partitions. Every tap that
+       comes back from the texel cache has an entry reserved for it. Fill
+       beats are always accepted and the fill buffer drains without the
+       regroup buffer, so the waiting taps become eligible as their fills
+       complete.
 
 Clocks
 ======
@@ -637,39 +728,129 @@ period (888.9 ps).
 Every clock gate is a ``clock_gate``, an ICG whose enable is the unit's
 enable ORed with its domain's synchronized reset, so gated registers see
 edges while a synchronous reset is held. Its test enable is ``scan_en``.
-[open: the list of clock gates, from the RTL]
+The partition has 59 gates and the spine 21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 50 10
+
+   * - level
+     - unit
+     - gated registers
+     - gates
+   * - partition
+     - boundary
+     - lookup buffer entries, one gate each
+     - 4
+   * - partition
+     - ``tap_expander``
+     - conversion registers, held footprint position
+     - 2
+   * - partition
+     - ``page_translator``
+     - retry queue entries and output entries, one gate each
+     - 5
+   * - partition
+     - ``regroup_buffer``
+     - entries, one gate each
+     - ``REGROUP_DEPTH``
+   * - partition
+     - ``texel_cache``
+     - bank fill queue entries, four for each bank
+     - 16
+   * - partition
+     - ``depth_filter``
+     - descriptor and weights of each slot
+     - 16
+   * - spine
+     - ``request_input``
+     - lookup register
+     - 1
+   * - spine
+     - ``result_collector``
+     - result buffer of each partition, output register
+     - 5
+   * - spine
+     - ``l2_pagetable_cache``
+     - captured sector
+     - 1
+   * - spine
+     - ``l2_miss_arbiter``
+     - line-miss buffer of each partition, output register
+     - 5
+   * - spine
+     - ``fill_return``
+     - input register, four buffer entries, fill register
+     - 6
+   * - spine
+     - ``register_file``
+     - configuration, counters
+     - 2
+   * - spine
+     - ``register_port``
+     - held request (``reg_clk``)
+     - 1
 
 Resets
 ======
 
-Both resets are active low and asynchronous at the pin. Every flop has a
-synchronous reset or none, because no ASAP7 scan flop has an asynchronous
-one. Each raw reset feeds only its own ``reset_sync`` (a two-flop synchronizer
-and an output register). The synchronized core reset reaches each partition
-through two spine register stages and the partition's boundary register on
-``rst_n``. The clock of the domain must run while its reset is held.
+Both resets are active low and asynchronous at the pin, and both must be
+applied at power-up. Every flop has a synchronous reset or none, because no
+ASAP7 scan flop has an asynchronous one. Each raw reset feeds only its own
+``reset_sync`` (a two-flop synchronizer and an output register). The
+synchronized core reset reaches each partition through one spine register,
+placed near it, and the partition's register on ``rst_n``. The regroup buffer
+and the texel cache register it once more. The clock of the domain must run
+while its reset is held.
 
 Core reset alone
 ----------------
 
 A core reset returns every ``clk`` flop to its reset value. Configuration
 takes its reset values, the counters read 0, every buffer, slot and miss
-register is empty, and lookups accepted before the reset return no result.
-The fabric must be reset with the core. While the core is in reset or in its
-post-reset sweep, ``shd_req_ready``, ``shd_res_valid``, ``l2_req_valid`` and
-``l2_fill_credit`` are 0. After the sweep each partition returns its lookup
-credits, the unit pulses ``l2_fill_credit`` four times, once a cycle, and
-``shd_req_ready`` rises. The ``reg_clk`` domain keeps running, and a register
-request that meets the core reset is held as stated under Hazards.
+register is empty, a pending flush is dropped, and lookups accepted before
+the reset return no result. The fabric must be reset with the core. While the
+core is in reset or in its post-reset sweep, ``shd_req_ready``,
+``shd_res_valid``, ``l2_req_valid`` and ``l2_fill_credit`` are 0. The
+``reg_clk`` domain keeps running, and a register request that meets the core
+reset is held as stated under Hazards.
 
-The cycles from the release of ``rst_n`` to the first accepted lookup and to
-the first fill credit are [open: from the ``test=resets`` run].
+The reset takes effect in stages, counted in ``clk`` edges after ``rst_n``
+falls:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - stage cleared
+     - ``clk`` edges
+   * - spine (two synchronizer flops, output register, then the flops)
+     - 4
+   * - partition boundary registers and units (spine reset register,
+       partition reset register, then the flops)
+     - 6
+   * - regroup buffer and texel cache (their own reset register)
+     - 7
+
+After the release, each partition starts its sweep in its first cycle out of
+reset, and the spine starts the sweep of the second-level cache. When the
+spine has seen its own sweep end and all four ``evt_sweep_done`` pulses, the
+unit pulses ``l2_fill_credit`` four times, once a cycle, and each partition
+has returned its four lookup credits, so ``shd_req_ready`` rises. The first
+lookup can be accepted, and the first fill credit is pulsed, about 268 cycles
+after ``rst_n`` rises: three edges through ``reset_sync``, two reset
+registers to the partition, the 256 rows of the first-level sweep, and five
+registers that carry its end to the spine and open the intake. The fill
+credits therefore come at least 257 cycles after the core reset ends.
 
 Register-port reset alone
 -------------------------
 
 A ``reg_rst_n`` reset returns the ``reg_clk`` side of the register port to
-its reset state, with ``reg_ack`` and ``reg_rdata`` at 0. The core keeps
+its reset state, with ``reg_ack`` and ``reg_rdata`` at 0 from at most four
+``reg_clk`` edges after the pin falls. The ``clk`` side's acknowledge toggle
+and read data are cleared by this reset alone, through a synchronized copy of
+the register port's running flag, and not by the core reset. The core keeps
 running, and configuration and counters keep their values, because they live
 in the ``clk`` domain. A request in progress is handled as stated under
 Hazards.
@@ -677,62 +858,30 @@ Hazards.
 Minimum reset lengths
 ---------------------
 
-Each reset must last until every stage that it travels through is in reset at
-once, so that no stage leaves reset while a later one still holds state from
-before it. The figures below are derived from the planned structure and are
-to be checked against the RTL.
+With its clock running, a synchronous reset clears each stage at the first
+edge at which the stage sees it, and every register on the way passes the
+reset on at its full length. A reset must therefore last until the state that
+it clears can no longer be refilled from a stage that is not yet in reset.
 
-The core reset, in ``clk`` periods:
+The ``clk`` side needs 5 ``clk`` periods of core reset. The spine is cleared
+at edge 4 and the partitions' boundary registers at edge 6, so the last
+credits and results that a partition sent before its reset are captured by
+the spine's input registers at edge 6. The spine must still be in reset at
+edge 7 to drop them, which takes its synchronized reset for edges 4 to 7 and
+the pin low for one period more, because the pin is sampled asynchronously.
+The specified minimum core reset is 34 ``clk`` periods (30.2 ns), which is
+three ``reg_clk`` periods, so that a reset timed in the ``reg_clk`` domain is
+long enough. The testbench applies exactly 34.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - stage
-     - ``clk`` periods
-   * - first synchronizer flop samples the asynchronous edge (worst case)
-     - 1
-   * - two-flop synchronizer
-     - 2
-   * - ``reset_sync`` output register (spine in reset)
-     - 1
-   * - two spine-to-partition reset registers
-     - 2
-   * - partition boundary register on ``rst_n`` (partitions in reset)
-     - 1
-   * - total on the ``clk`` side
-     - 7 (6.2 ns)
-
-The core reset also clears the ``clk`` side of the register handshake, whose
-acknowledge crosses into ``reg_clk`` through a two-flop synchronizer. A level
-change there is seen only if it lasts one ``reg_clk`` period for the
-unaligned edge and two for the synchronizer, so the core reset must last
-three ``reg_clk`` periods (30 ns). This is the longer requirement, so the
-minimum core reset is 30 ns, rounded up to 34 ``clk`` periods (30.2 ns).
-
-The register-port reset, in ``reg_clk`` periods:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - stage
-     - ``reg_clk`` periods
-   * - first synchronizer flop samples the asynchronous edge (worst case)
-     - 1
-   * - two-flop synchronizer and output register (request register cleared)
-     - 3
-   * - ``clk`` side sees the request fall: two-flop synchronizer and its
-       register, 3 ``clk`` periods (2.7 ns)
-     - 1
-   * - ``clk`` side's acknowledge falls and passes the ``reg_clk``
-       synchronizer, which has no reset
-     - 2
-   * - total
-     - 7 (70 ns)
-
-After that length the ``reg_clk`` side leaves reset with a cleared handshake,
-and an access in its first cycle is served normally.
+The register-port reset needs 3 ``reg_clk`` periods while ``clk`` runs. The
+synchronized reset clears the register port's running flag, the ``clk`` side
+sees it fall through its synchronizer and clears its acknowledge toggle within
+three ``clk`` periods (2.7 ns, less than one ``reg_clk`` period), and the
+cleared toggle crosses back through the ``reg_clk`` synchronizer, which has
+no reset, in two more ``reg_clk`` periods. The ``reg_clk`` side then leaves
+reset with both toggles at 0, and an access in its first cycle is served
+normally. The specified minimum register-port reset is 7 ``reg_clk`` periods
+(70 ns), which the testbench applies.
 
 Modes and scan
 ==============
@@ -781,7 +930,10 @@ segment and two partition chains to ``scan_out[k]``. Chain 8 holds the
      - none (``reg_clk`` flops)
      - none
 
-Chain lengths are [open: from scan insertion].
+In the scan stitching of runs 003 and 004 each partition chain holds 1,349
+flops (5,396 a partition), each top core chain a spine segment of 424 flops
+ahead of its two partition chains (3,122 flops), and chain 8 the 90 ``reg_clk``
+flops. At 10 ns a core chain shifts in 31.2 us.
 
 Floorplan
 =========
@@ -789,23 +941,28 @@ Floorplan
 Partition
 ---------
 
-The partition's macro area is 4 x 702.2 (banks) + 351.1 (page-table SRAM) +
-68.1 (tag SRAM) = 3,228 um². Its 25,000 cells take about 3,200 um² after
-scan insertion and about 3,650 um² after the clock tree and repair. At 54%
-utilization, counted as cells and macros over the core, the core needs
-(3,650 + 3,228) / 0.54 = 12,740 um². A 1:2 rectangle of that area is
-79.8 by 159.6 um, so the outline is 80 by 160 um (12,800 um², 53.7%). It is
-fixed from the first synthesis. The area outside the macros is 9,572 um², of
-which the cells take 38% before keep-outs and channels.
+The outline is set by the synthesized netlist at 54% utilization, counted as
+cells and macros over the core, in a 1:2 rectangle. In the floorplan of run
+003 the cells take 3,497 um² and 5,396 flops, whose swap to SDFH scan flops
+adds 393 um². An allowance of 14% for the clock tree and repair gives
+(3,497 + 393) x 1.14 = 4,435 um² of placed cells. The macros take
+4 x 702.2 (banks) + 351.1 (page-table SRAM) + 68.1 (tag SRAM) = 3,228 um². The
+core needs (4,435 + 3,228) / 0.54 = 14,190 um², which is 84.24 by 168.48 um
+on the site and row grid. With a margin of 1.08 um (one M4 track pitch) on
+every side, the partition is 86.40 by 170.64 um. The script raises the
+outline if the core is lower than the 156 um that the macro column needs.
 
-Every pin is on the long edge that faces the spine, on M4. The 521
-pins at two M4 tracks (0.096 um) take 50 um of the 160 um edge. They are
-ordered so that each bus meets its unit: ``lk_*`` and ``ptw_*`` at the north
-end beside the page-table SRAM, ``res_*``, ``cfg_*`` and ``clk`` at
-mid-height, ``fill_*`` and ``miss_*`` at the south end beside the tag SRAM.
+Every pin is on the long edge that faces the spine, on M4. The 521 pins are
+placed in groups so that each bus meets its unit: ``fill_*`` and ``miss_*``
+at the south end beside the tag SRAM, ``res_*`` and ``cfg_*`` below ``clk``
+at mid-height with ``rst_n``, ``evt_*`` and the scan ports above it, and
+``lk_*`` and ``ptw_*`` at the north end beside the page-table SRAM.
 
 The macros stand in one column against the far long edge, stacked from the
-south, with their pins (left edge, M4) facing the pin edge:
+south, with their pins (left edge, M4) facing the pin edge. Their origins lie
+on a 2.16 um grid, which is both the row pitch and the M4 track pitch. The
+positions below are those of run 003, measured from the south edge of the
+partition:
 
 .. list-table::
    :header-rows: 1
@@ -814,45 +971,52 @@ south, with their pins (left edge, M4) facing the pin edge:
      - y (um)
      - height (um)
    * - tag SRAM
-     - about 4 to 15
+     - 5.40 to 16.60
      - 11.2
    * - four data banks, 2 by 2
-     - about 19 to 103
-     - 84.0
+     - 20.52 to 105.72
+     - 84.0 and a 1.2 um gap
    * - page-table SRAM
-     - about 116 to 158
+     - 126.36 to 168.36
      - 42.0
 
-The macros take 137.2 um of the 160 um height, which leaves 22.8 um for the
-edge margins and the gaps between them. The bank block is
-2 x 16.72 + 10 = 43.4 um wide, with the 10 um logic channel between its two
-columns holding the outer column's staging registers. About 36 um remain
-between the pin edge and the bank block for the logic, which is placed in
-data-flow order. Channels get soft blockages, and every macro pin gets room
-for five hold buffers.
+The bank block is 2 x 16.72 + 10 = 43.44 um wide, with the 10 um logic
+channel between its two columns holding the outer column's staging
+registers. About 40 um remain between the pin edge and the bank block for the
+logic, which is placed in data-flow order. Channels narrower than 6 um
+between stacked macros get soft blockages, every macro is kept 1.08 um clear
+of the rows, and in front of its pins a soft blockage leaves room for five
+hold buffers an input pin.
 
 Top
 ---
 
-The top is 216 by 328 um: two partition widths and the spine across
-(2 x 80 + 56 = 216 um), and two partition heights and the 8 um channel
-between north and south partitions up (2 x 160 + 8 = 328 um). The 8 um
-channel is within the 12 um limit. ``u_part_se`` and ``u_part_ne`` are
-placed as drawn (R0, pins facing west), and ``u_part_sw`` and ``u_part_nw``
-mirrored (MY), so all four pin edges face the spine.
+The top is derived from the partition's outline and the spine's width.
 
-The spine is the 56 um strip between the partitions. The request, result and
-L2 registers sit at its foot, with the second-level page-table SRAM
-(16.72 by 84 um) and the fill buffer just above them. Buses to the north
-partitions run up the spine and over the south partitions on M6 and M7. The
-``lk_*`` pins of a north partition lie up to 345 um from the foot.
+The spine is the widest of three needs. Its 597 pins, half on M5 and half on
+M7 at two M7 tracks (0.128 um) a pin, take 299 x 0.128 + 2 = 40.3 um. Its
+cells, 2,092 um² after synthesis, with the scan swap, the 14% allowance and
+its 1,404 um² memory, take 21.6 um at 54% over the full height. The memory
+(16.72 um) with 10 um of logic either side takes 36.7 um. The pins set the
+spine at 40.28 um (rounded up to the site width).
 
-Every top pin is on the south edge at the spine's foot, in the shader core's
-pin order, which is written down at RTL freeze and then held. The top has 597
-pins. At two tracks on M5 (0.096 um) they would need 57.3 um, more than the
-56 um foot, so they use M5 and M7. Shared about equally, M5 needs
-299 x 0.096 = 28.7 um and M7 (two tracks of 0.064 um) 298 x 0.128 = 38.1 um.
-The split and the order are [open: from the pin placement at RTL freeze].
+The die is 2 x 86.40 + 40.28 + 2 x 1.08 = 215.24 um wide, and
+2 x 170.64 + 8.1 + 2 x 1.08 = 351.54 um high, where the 8.1 um channel
+between north and south partitions is within the 12 um limit. These are the
+figures of run 004. ``u_part_se`` and ``u_part_ne`` are placed as drawn (R0,
+pins facing west), and ``u_part_sw`` and ``u_part_nw`` mirrored (MY), so all
+four pin edges face the spine.
+
+The request, result and L2 registers sit at the spine's foot, with the
+second-level page-table SRAM (16.72 by 84 um) in the middle of the spine,
+21.6 um above the core's south edge. Buses to
+the north partitions run up the spine and over the south partitions on M6
+and M7. The ``lk_*`` pins of a north partition lie up to about 350 um from
+the foot.
+
+Every top pin is on the south edge at the spine's foot, alternately on M5
+(299 pins) and M7 (298 pins), 0.064 um apart, in the shader core's pin order
+(Bohorok-TEX interfaces, section Port timing).
 
 Routing uses M1 to M5 in the partition. M6 and M7 run over the partitions,
 and M8 and M9 carry the top's power.
@@ -886,7 +1050,7 @@ their own RC. With the platform's default clock wire (51 ohm/um) the trunk
 alone takes about 280 ps. Skew is at most 100 ps across both levels and is
 measured on flat timing. The insertion measured on the first routed
 partition, with its spread, becomes the clock latency budget that all four
-copies meet: [open: figure from the first routed partition].
+copies meet. That figure is given after the first routed partition.
 
 Timing budgets
 ==============
@@ -904,10 +1068,14 @@ insertion, so the port registers stand at the spine's foot. The register port
 has half its period (5 ns).
 
 A spine register at the foot reaches a north partition's ``lk_*`` pins, up to
-345 um away, in about 410 ps on buffered M7, within one cycle. The
-partition's port budgets are derived from the top's placed paths, with hold
-margin at the boundary registers, and are written in the partition's own
-sign-off configuration: [open: from the first placed top].
+about 350 um away, in about 410 ps on buffered M7, within one cycle. The
+first placement of the top (run 004, on the partition's abstract) met setup
+with 3.1 ps to spare. The partition's port budgets are derived from the top's
+routed paths, with hold margin at the boundary registers, and are written in
+the partition's own sign-off configuration. They are given after the first
+routed top. Until then that configuration gives every partition port 533.3 ps
+(60% of the period) outside the partition in ``func`` and 6 ns in ``shift``,
+with the BUFx4_ASAP7_75t_R driver and 10 fF load.
 
 Power
 =====
@@ -938,12 +1106,12 @@ Figures
      - ``test=workload``, sustained and page coherent, with a stream whose
        pages fall back one level and with line misses
      - at least 0.99
-     - [open]
+     - 0.9935 on the RTL of e71c460
    * - ``hit_latency_cycles``
      - ``test=latency``, single lookups into an idle unit, hits in both
        caches on resident pages
      - at most 22
-     - [open]
+     - 18 on the RTL of e71c460
 
 Utilization, skew, insertion delay, SLVT share, hold-buffer area, the
 outline and the pin order are measured by the project's own scripts.
@@ -951,26 +1119,140 @@ outline and the pin order are measured by the project's own scripts.
 Protocol models
 ===============
 
-Two Murphi models check the protocols of the unit for ownership, data,
-order and deadlock, at the smallest size at which requests collide.
-``model/protocol.m`` models the messages between spine, partitions and
-fabric, and ``model/pipeline.m`` the regroup buffer and texel cache pipeline
-cycle by cycle, with its tag read-modify-write and fills. ``make model`` runs
-them.
+The message protocol between partition, spine and fabric, and the regroup
+buffer and texel cache pipeline, are checked in two Murphi models. Their
+sizes, what they leave out, the
+decisions taken while writing them and their runs are recorded in the
+document Protocol models. ``make model`` runs both outside CI.
+
+The message model found no design error. The pipeline model found two, at a
+regroup depth of three, and the RTL answers each with its own rule:
+
+* A tap reused the tag compare of the tap ahead while a fill of that set made
+  its tag read-modify-write, compared against the row from before the fill,
+  merged into the miss register that was being freed and waited for ever. In
+  the RTL every tag write updates the held row, a row written in the cycle of
+  a compare is forwarded to it, and a tap that merges in the cycle of its
+  register's tag write is stored eligible (section Texel cache operation).
+* A miss took as its victim the way that a tap held in bank read had just
+  hit, and the tap read a torn word. In the RTL no tap is held after its
+  compare, no tag is written until a fill completes, and a hit on a way owned
+  by a busy miss register counts as a miss (section Hazards).
+
+The models' fill path differs from the RTL's: the pipeline model has a beat
+buffer whose overflow stalls the taps, and clears the victim's valid bit when
+the miss is taken. The RTL has a four-word queue for each bank, refuses a tap
+at issue instead of stalling it, and writes the tag only at completion. Both
+counterexamples are directed cases of the texel cache's unit test (section
+Verification).
+
+Verification
+============
+
+The self-checking top-level testbench is written from this specification and
+checks every result against its reference model. In every run it also checks
+that no port is active while the core is in reset or its sweep, that valid and
+data hold until each transfer, that no L2 request id is reused before its
+fill ends, that the fabric never holds more than four fill credits and gets
+all four after each reset in consecutive cycles, that every lookup returns
+and that all four partitions send L2 requests. Every run but the latency run
+ends by reading the event counters and comparing them with the counts or
+ranges that the reference model gives. The run is chosen by its plusarg.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 25 30 30
+   :widths: 18 82
 
-   * - model
-     - size and what is left out
-     - found or decided
-     - test made from it
-   * - ``model/protocol.m``
-     - [open]
-     - [open]
-     - [open]
-   * - ``model/pipeline.m``
-     - [open]
-     - [open]
-     - [open]
+   * - run
+     - traffic and what it covers
+   * - ``test=workload``
+     - Two regions warmed in every partition, then one lookup offered every
+       cycle: a level-2 stream, a level-3 stream whose pages fall back to
+       level 4, and the level-2 stream drifting onto new lines, so that line
+       misses fall inside the measured window. Prints
+       ``FIGURE lookups_per_cycle``.
+   * - ``test=latency``
+     - Eight lookups warmed in every partition, then 24 single lookups into
+       the idle unit, each checked to hit both caches. Prints
+       ``FIGURE hit_latency_cycles`` and fails above 22.
+   * - ``test=misses``
+     - Random lookups on a few pages with 30 to 60% of them on lines of one
+       set, duplicate pixel tags, fills after 2 to 450 cycles and
+       ``shd_res_ready`` at 85%: merges, two and more misses to one set,
+       every miss register busy.
+   * - ``test=pagetable``
+     - 55% of pages resident, random levels and pages across the map, misses
+       at all eight entry positions of a sector, u and v at 0 and 1.0 on every
+       edge, level 15 absent directly and by fallback, three fallbacks, then
+       S = 10 after a flush with levels above S and fallback past S.
+   * - ``test=backpressure``
+     - Eight phases in which ``shd_res_ready`` and ``l2_req_ready`` are
+       random, toggle every cycle or stall, with gaps in the lookups and
+       throttled fills. Every result and request is counted once.
+   * - ``test=registers``
+     - Reset values, every register written and read back with read-only,
+       unmapped and aliased addresses, counters cleared by any write,
+       directed counter cases, a flush during a stream with a second
+       ``FLUSH`` write, a ``TEX_BASE`` write while it is pending and a new
+       page table at the drain, and ``CONTROL`` writes with lookups in flight.
+   * - ``test=resets``
+     - Both resets at their minimum lengths from power-up. The core reset
+       alone in mid-traffic, twice, with the fabric released 3 cycles before
+       and 200 cycles after ``rst_n`` rises, a register read meeting the reset
+       or raised in the first ``reg_clk`` cycle after it, and a lookup offered
+       in the first ``clk`` cycle. The register-port reset alone in
+       mid-traffic with a read in its first cycle. Both resets together in
+       mid-traffic. Each reset alone and both together at 24 points of a
+       register write, half the register-port cases abandoning the request.
+   * - ``test=credits``
+     - One lookup offered every cycle with ``shd_res_ready`` and
+       ``l2_req_ready`` toggling every cycle and fills after 8 to 48 cycles,
+       so that the spine-partition credits return while transfers are made.
+   * - ``test=slots``
+     - Fills held back until every slot and lookup buffer entry of every
+       partition is busy (checked), then a core reset with the fabric
+       released 5 cycles early. A second round resets in mid-traffic with the
+       fabric released 60 cycles late. Traffic after each reset is checked.
+
+Each unit has a self-checking testbench of its own in tests/units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - testbench
+     - covers
+   * - ``tap_expander_tb``
+     - fixed point, offsets and weights against double-precision arithmetic
+       at every map size, with edges and special values, and one tap a cycle
+   * - ``page_translator_tb``
+     - walks against a reference walk over all levels and sizes with a
+       walker of random delay, the sweep, the latency of a recent hit, no
+       fallback past level 15 or S, a page-coherent fallback stream at one tap
+       a cycle, a flush after a table change, and a reset in mid-traffic
+   * - ``regroup_buffer_tb``
+     - bypass, capacity, page order, a stream and a fill that completes as its
+       tap comes back, at depths 8, 16 and 24
+   * - ``texel_cache_tb``
+     - miss and hit, border taps, merge, two misses to one set with beats out
+       of order, a third line while both ways are owned, every miss register
+       busy, the sweep, full bank queues, compare reuse against a fill, a
+       victim under a hit, completion only with every word in the banks, and
+       random traffic
+   * - ``texel_path_tb``
+     - regroup buffer and texel cache together at depths 8, 16 and 24: a
+       page-coherent stream at one tap a cycle, and slow fills that fill the
+       regroup buffer with waiting taps
+   * - ``depth_filter_tb``
+     - the compare against double precision with denormals, slots, the
+       latency from a slot's last texel to its result, and a reset with every
+       slot busy
+   * - ``sampler_partition_tb``
+     - one partition against a spine model: a lookup that misses both caches,
+       the same lookup hitting, a stream of hits at one lookup in four cycles,
+       and a flush
+   * - ``spine_tb``
+     - the spine with four partition models: reset and sweep, the register
+       map, the second-level page-table cache, traffic with toggling ready
+       signals, the intake rate, a flush, a core reset with a register request
+       held across it, and a register-port reset alone
