@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The texel cache's misses, fills and replays, and the page-table misses that share the L2 request and fill path with them, are checked by two Murphi models before the texel cache's RTL is written. ``model/protocol.m`` models the messages between the partition, the spine and the memory fabric as atomic steps. ``model/pipeline.m`` models the regroup buffer and the texel cache cycle by cycle, with one rule firing per clock edge. Both are run by ``make model`` (Rumur, outside CI), which also builds one seeded error per model and expects the checker to report it.
+The texel cache's misses, fills and replays, and the page-table misses that share the L2 request and fill path with them, are checked by two Murphi models, which were written from the same rules as the texel cache's RTL and at the same time, not ahead of it. ``model/protocol.m`` models the messages between the partition, the spine and the memory fabric as atomic steps. ``model/pipeline.m`` models the regroup buffer and the texel cache cycle by cycle, with one rule firing per clock edge. Both are run by ``make model`` (Rumur, outside CI), which also builds one seeded error per model and expects the checker to report it.
 
 Message model
 -------------
@@ -152,6 +152,27 @@ Runs
      - 1 s
 
 The whole target took 154 s. The state counts of a failing run differ from run to run, because the four threads reach the error in different orders. A verifier that runs past 300 s, or a seeded model that does not report its error, fails the target. With a limit of 5 s the target stopped at ``protocol: FAIL, past 5 s``.
+
+Differences from the RTL
+------------------------
+
+The models follow the rules as they stood when they were written, and the texel cache's RTL
+later settled some of them differently. The checked results therefore hold for the modelled
+rules, and the RTL's own rules rest on its unit tests and the testbench.
+
+* The models hold fill beats in one beat buffer that stalls taps when full. The RTL queues
+  each bank's word in a four-entry queue of its own and refuses a tap only when that bank's
+  queue could overflow.
+* The models clear the victim's valid bit when the miss is allocated. The RTL writes no tag at
+  allocation and treats a hit on a way that a busy miss register owns as a miss.
+* The RTL keeps a just-filled way from eviction until a tap has hit it, unless no miss register
+  is busy. The models have no such rule.
+* The RTL reuses the held tag row for a tap on the same set as the previous tap, with every tag
+  write forwarded into that row. The models reuse the compare only for the same line and not in
+  a cycle with a fill's tag read.
+
+Both counterexamples were reproduced as directed unit tests of the texel cache, which fail on a
+copy of the RTL with the protection removed and pass on the RTL.
 
 Testbench cases
 ---------------
