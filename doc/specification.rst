@@ -29,7 +29,7 @@ Names
      - ``rst_n`` (core), ``reg_rst_n`` (register port)
    * - modes
      - ``func``, ``shift``
-   * - regroup buffer depth, 16 by default, 8 to 24 accepted
+   * - regroup buffer depth, 15 as built, 8 to 24 accepted
      - ``REGROUP_DEPTH``
    * - partition instances (partition number in request ids)
      - ``u_part_sw`` (0), ``u_part_nw`` (1), ``u_part_se`` (2), ``u_part_ne`` (3)
@@ -269,8 +269,13 @@ Units
      - ``reg_clk`` handshake, crossing, configuration, flush, status and counters
      - 3,000
 
-The partition totals 25,000 cells and the spine 14,000. ``REGROUP_DEPTH`` is
-set at the first synthesis to bring the partition nearest 25,000 cells.
+The plan gives the partition 25,000 cells and the spine 14,000.
+``REGROUP_DEPTH`` is 15. At synthesis the partition has 25,059 cells at a
+depth of 14, 25,248 at 15 and 25,539 at 16, and the bench's sustained workload
+gives 0.9895, 0.992 and 0.9929 lookups a cycle at those depths. A depth of 14
+comes nearest 25,000 cells but misses the 0.99 lookups a cycle that the
+specification requires, so 15 is the nearest depth that meets it. The spine
+has 16,591 cells after placement (the first top placement run).
 SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_256x64``,
 ``sram_256x32``, ``sram_32x46``, ``sram_256x128``, ``clock_gate``,
 ``sync_2ff`` and ``reset_sync``.
