@@ -9,6 +9,8 @@ TOP := $(BUILD)/bohorok_tex
 export TMPDIR := /tmp
 export FLOW_HOME NUM_CORES PROJECT_DIR
 
+
+.PHONY: pictures
 .PHONY: all synth-partition floorplan-partition pdn-partition scan-partition place-partition abstract-partition \
         synth-top floorplan-top pdn-top scan-top place-top check-floorplan ci-flow ci clean-partition clean-top FORCE
 
@@ -139,6 +141,12 @@ $(TOP)/3_place.odb: $(TOP)/place.hash $(TOP)/2_3_scan.odb
 place-top: $(TOP)/3_place.odb
 
 # checks
+# layout picture
+# doc/images/sampler_partition_placed.png is made here from the placed partition and committed
+pictures: $(PARTITION)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PARTITION)/3_place.odb PICTURE_PNG=doc/images/sampler_partition_placed.png \
+	  PICTURE_WIDTH=360 openroad -exit -no_init flow/scripts/layout_picture.tcl
+
 check-floorplan: $(PARTITION)/3_place.odb
 	CHECK_DB=$(PARTITION)/3_place.odb openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 

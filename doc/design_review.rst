@@ -44,7 +44,7 @@ Findings on the plan
      - Two recent translations in registers, not-resident results included,
        skip the read and the fallback for a repeated page.
      - ``test=workload``, whose level-3 stream falls back to level 4 inside
-       the ``lookups_per_cycle`` window (0.9935 on the RTL of e71c460)
+       the ``lookups_per_cycle`` window (0.992 on the RTL of e90397e)
    * - R3
      - VPN 0x00013's entry is sector 2 of its 128-byte line, and a line
        address cannot say which sector to return.
@@ -157,7 +157,7 @@ Findings on the plan
      - minor
      - The latency table has the staging station for all four banks, 18
        cycles with four spare.
-     - ``test=latency`` (18 cycles on the RTL of e71c460)
+     - ``test=latency`` (19 cycles on the RTL of e90397e)
 
 Findings from a second reading
 ==============================
@@ -223,4 +223,4 @@ Findings from a second reading
        tag row, which frees tag SRAM cycles for the tag read-modify-write.
      - ``test=workload``, whose sustained stream drifts onto new lines
      - In the RTL. The workload run with line misses measured
-       ``lookups_per_cycle`` 0.9935 on the RTL of e71c460. Covered.
+       ``lookups_per_cycle`` 0.992 on the RTL of e90397e. Covered.

@@ -359,32 +359,38 @@ k-th cycle after it. The latency is the number of the cycle in which
      - bank address staging, for all four banks alike
    * - 11 to 12
      - 14 to 15
-     - ``texel_cache``, ``depth_filter``
-     - bank read, texel select and depth compare
+     - ``texel_cache``
+     - bank read and texel select
    * - 13
      - 16
      - ``depth_filter``
-     - accumulation
+     - texel staged with its slot's compare function, reference depth and weight
    * - 14
      - 17
-     - boundary
-     - partition result register, loaded when tap 3 is accumulated
-   * - 18
+     - ``depth_filter``
+     - depth compare and weight gating
+   * - 15
      - 18
+     - ``depth_filter``, boundary
+     - accumulation into the partition result register, loaded when tap 3 is accumulated
+   * - 19
+     - 19
      - spine
      - result register, loaded straight from the partition when its buffer is empty
 
 Taps 1 to 3 leave the tap expander in cycles 5 to 7 and follow tap 0 one
 cycle apart, so the result is complete in the partition result register in
-cycle 17 and reaches the spine's output register in cycle 18. The planned
-latency is 18 cycles against the bound of 22, so four cycles are spare. Every
-station added on the spine or in the partition uses one of them. The bank
-address staging of cycle 10 exists because the outer bank column's address
-registers sit in the channel between the two bank columns. Every bank takes
-the same stage, so all four banks return data in the same cycle.
+cycle 18 and reaches the spine's output register in cycle 19. The latency is
+19 cycles against the bound of 22, so three cycles are spare. Every station
+added on the spine or in the partition uses one of them. The texel staging in
+cycle 13 (tap 0) was added because the slot select, the FP32 compare and the weight
+gating did not fit one cycle at placement (211.7 ps short). The bank address
+staging in cycle 10 exists because the outer bank column's address registers
+sit in the channel between the two bank columns. Every bank takes the same
+stage, so all four banks return data in the same cycle.
 
-The measured latency is 18 cycles in the bench's latency run on the RTL of
-e71c460 (``test=latency``).
+The measured latency is 19 cycles in the bench's latency run on the RTL of
+e90397e (``test=latency``).
 
 Memories
 ========
@@ -948,13 +954,14 @@ Partition
 
 The outline is set by the synthesized netlist at 54% utilization, counted as
 cells and macros over the core, in a 1:2 rectangle. In the floorplan of run
-003 the cells take 3,497 um² and 5,396 flops, whose swap to SDFH scan flops
-adds 393 um². An allowance of 14% for the clock tree and repair gives
-(3,497 + 393) x 1.14 = 4,435 um² of placed cells. The macros take
+006 the cells take 3,538 um² and 5,668 flops, whose swap to SDFH scan flops
+adds 413 um². An allowance of 14% for the clock tree and repair gives
+(3,538 + 413) x 1.14 = 4,504 um² of placed cells. The macros take
 4 x 702.2 (banks) + 351.1 (page-table SRAM) + 68.1 (tag SRAM) = 3,228 um². The
-core needs (4,435 + 3,228) / 0.54 = 14,190 um², which is 84.24 by 168.48 um
+core needs (4,504 + 3,228) / 0.54 = 14,319 um², which is 84.62 by 169.29 um
 on the site and row grid. With a margin of 1.08 um (one M4 track pitch) on
-every side, the partition is 86.40 by 170.64 um. The script raises the
+every side, the partition is 86.78 by 171.45 um. The outline follows the
+synthesized netlist until it is fixed at RTL freeze. The script raises the
 outline if the core is lower than the 156 um that the macro column needs.
 
 Every pin is on the long edge that faces the spine, on M4. The 521 pins are
@@ -966,7 +973,7 @@ at mid-height with ``rst_n``, ``evt_*`` and the scan ports above it, and
 The macros stand in one column against the far long edge, stacked from the
 south, with their pins (left edge, M4) facing the pin edge. Their origins lie
 on a 2.16 um grid, which is both the row pitch and the M4 track pitch. The
-positions below are those of run 003, measured from the south edge of the
+positions below are those of run 006, measured from the south edge of the
 partition:
 
 .. list-table::
@@ -1005,10 +1012,10 @@ its 1,404 um² memory, take 21.6 um at 54% over the full height. The memory
 (16.72 um) with 10 um of logic either side takes 36.7 um. The pins set the
 spine at 40.28 um (rounded up to the site width).
 
-The die is 2 x 86.40 + 40.28 + 2 x 1.08 = 215.24 um wide, and
-2 x 170.64 + 8.1 + 2 x 1.08 = 351.54 um high, where the 8.1 um channel
+The die is 2 x 86.78 + 40.28 + 2 x 1.08 = 216.0 um wide, and
+2 x 171.45 + 8.1 + 2 x 1.08 = 353.16 um high, where the 8.1 um channel
 between north and south partitions is within the 12 um limit. These are the
-figures of run 004. ``u_part_se`` and ``u_part_ne`` are placed as drawn (R0,
+figures of run 007. ``u_part_se`` and ``u_part_ne`` are placed as drawn (R0,
 pins facing west), and ``u_part_sw`` and ``u_part_nw`` mirrored (MY), so all
 four pin edges face the spine.
 
@@ -1074,8 +1081,8 @@ has half its period (5 ns).
 
 A spine register at the foot reaches a north partition's ``lk_*`` pins, up to
 about 350 um away, in about 410 ps on buffered M7, within one cycle. The
-first placement of the top (run 004, on the partition's abstract) met setup
-with 3.1 ps to spare. The partition's port budgets are derived from the top's
+placement of the top in run 007, on the partition's abstract, met setup
+with 4.97 ps to spare. The partition's port budgets are derived from the top's
 routed paths, with hold margin at the boundary registers, and are written in
 the partition's own sign-off configuration. They are given after the first
 routed top. Until then that configuration gives every partition port 533.3 ps
@@ -1111,12 +1118,12 @@ Figures
      - ``test=workload``, sustained and page coherent, with a stream whose
        pages fall back one level and with line misses
      - at least 0.99
-     - 0.9935 on the RTL of e71c460
+     - 0.992 on the RTL of e90397e
    * - ``hit_latency_cycles``
      - ``test=latency``, single lookups into an idle unit, hits in both
        caches on resident pages
      - at most 22
-     - 18 on the RTL of e71c460
+     - 19 on the RTL of e90397e
 
 Utilization, skew, insertion delay, SLVT share, hold-buffer area, the
 outline and the pin order are measured by the project's own scripts.

@@ -3,3 +3,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 002,2026-12-22,sampler_partition,global placement,-194.9,-552822,0.2,,,4149,25951,4b64e03 with uncommitted RTL,scan_en free without a setup exception; 5112 endpoints failed
 003,2026-12-22,sampler_partition,global placement,1.7,0,-1.7,,,4052,25892,4b64e03,setup repair at placement; SLVT 26.3%; grid strap offset moved off the memory sides
 004,2026-12-22,bohorok_tex,global placement,3.1,0,22.6,,,2736,16591,4b64e03,first top placement on the partition abstract; spine 40.28 um; die 215.2 x 351.5 um
+005,2026-12-22,sampler_partition,synthesis,,,,,,,25248,e90397e,REGROUP_DEPTH 15 chosen from synthesis at 14 15 16 (25059 25248 25539 cells) and the workload figure (0.9895 0.992 0.9929)
+006,2026-12-22,sampler_partition,global placement,71.09,0,2.6,,,4112,25517,e90397e,timing-fixed RTL; no repair needed; SLVT 27.5%; die 86.78 x 171.45 um; 51% design utilization
+007,2026-12-22,bohorok_tex,global placement,4.97,0,23.4,,,2750,16625,e90397e,on the abstract of run 006; die 216.0 x 353.16 um; SLVT 27.6%; worst path l2_fill_data input to the fill buffer
