@@ -11,6 +11,7 @@ export FLOW_HOME NUM_CORES PROJECT_DIR
 
 
 .PHONY: pictures
+.PHONY: unit-tests
 .PHONY: all synth-partition floorplan-partition pdn-partition scan-partition place-partition abstract-partition \
         synth-top floorplan-top pdn-top scan-top place-top check-floorplan ci-flow ci clean-partition clean-top FORCE
 
@@ -154,6 +155,10 @@ check-floorplan: $(PARTITION)/3_place.odb
 # constraints, illegal macros and unconnected supplies
 ci-flow: $(PARTITION)/3_place.odb
 	scripts/check_logs.sh $(PARTITION)
+
+# unit testbenches in tests/units under Verilator, a few seeds each
+unit-tests:
+	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) scripts/unit_tests.sh
 
 # every CI step, on a build folder of its own when the clone has none
 ci:

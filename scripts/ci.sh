@@ -27,6 +27,9 @@ step() {
 # locked limits
 step lock signoff lock
 
+# unit testbenches
+step units make --no-print-directory unit-tests BUILD="$build" NUM_CORES="$cores"
+
 # design and bench at both levels
 step partition-bench signoff run signoff/sampler_partition.toml --only lock,design,bench -j "$cores" --out "$out/signoff_partition"
 step top-bench signoff run signoff/bohorok_tex.toml --only lock,design,bench -j "$cores" --out "$out/signoff_top"

@@ -613,7 +613,7 @@ module spine_tb
   end
 
   always @(posedge clk) begin
-    if (res_held && (!shd_res_valid || shd_res_data != res_held_data)) begin
+    if (res_held && core_rst_n && (!shd_res_valid || shd_res_data != res_held_data)) begin
       fail("result changed before it was taken");
     end
     res_held <= shd_res_valid && !shd_res_ready;
@@ -629,7 +629,8 @@ module spine_tb
         expected.delete(shd_res_data[31:16]);
       end
     end
-    if (!rst_n) begin
+    // the core sees the reset only after its synchronizer, so results delivered before then are still expected
+    if (!core_rst_n) begin
       expected.delete();
       shd_res_ready <= 1'b1;
     end else begin
