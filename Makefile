@@ -12,7 +12,7 @@ export FLOW_HOME NUM_CORES PROJECT_DIR
 
 .PHONY: pictures
 .PHONY: unit-tests
-.PHONY: all synth-partition floorplan-partition pdn-partition scan-partition place-partition abstract-partition \
+.PHONY: all synth-partition floorplan-partition pdn-partition scan-partition place-partition cts-partition abstract-partition \
         synth-top floorplan-top pdn-top scan-top place-top check-floorplan ci-flow ci clean-partition clean-top FORCE
 
 all: place-partition
@@ -90,6 +90,12 @@ $(PARTITION)/place.hash: $(PARTITION)/2_3_scan.odb FORCE
 $(PARTITION)/3_place.odb: $(PARTITION)/place.hash $(PARTITION)/2_3_scan.odb
 	$(call openroad_stage,sampler_partition,place,$(PARTITION)/2_3_scan.odb)
 place-partition: $(PARTITION)/3_place.odb
+
+$(PARTITION)/cts.hash: $(PARTITION)/3_place.odb FORCE
+	$(call stamp,$(PARTITION)/3_place.odb flow/scripts/cts.tcl flow/sampler_partition.sdc)
+$(PARTITION)/4_cts.odb: $(PARTITION)/cts.hash $(PARTITION)/3_place.odb
+	$(call openroad_stage,sampler_partition,cts,$(PARTITION)/3_place.odb)
+cts-partition: $(PARTITION)/4_cts.odb
 
 # hand-off views for the top
 # one corner a session, from constraints without the port driver

@@ -6,3 +6,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 005,2026-12-22,sampler_partition,synthesis,,,,,,,25248,e90397e,REGROUP_DEPTH 15 chosen from synthesis at 14 15 16 (25059 25248 25539 cells) and the workload figure (0.9895 0.992 0.9929)
 006,2026-12-22,sampler_partition,global placement,71.09,0,2.6,,,4112,25517,e90397e,timing-fixed RTL; no repair needed; SLVT 27.5%; die 86.78 x 171.45 um; 51% design utilization
 007,2026-12-22,bohorok_tex,global placement,4.97,0,23.4,,,2750,16625,e90397e,on the abstract of run 006; die 216.0 x 353.16 um; SLVT 27.6%; worst path l2_fill_data input to the fill buffer
+008,2026-12-22,sampler_partition,clock tree,32.0,0,5.0,,,4639,31079,1cbcb8d with uncommitted cts.tcl,on the database of run 006; insertion at SS 237.5 to 287.2 ps (mean 261.1) over 5668 flops and 6 SRAMs; 4384 hold buffers at 7.0% of cell area; hold +11.4 ps at SS and +5.0 ps at FF; SLVT 22.6%; placement parasitics
