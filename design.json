@@ -70,7 +70,8 @@
       "+test=registers",
       "+test=resets",
       "+test=credits",
-      "+test=slots"
+      "+test=slots",
+      "+test=caches"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1225,6 +1225,14 @@ ranges that the reference model gives. The run is chosen by its plusarg.
        partition is busy (checked), then a core reset with the fabric
        released 5 cycles early. A second round resets in mid-traffic with the
        fabric released 60 cycles late. Traffic after each reset is checked.
+   * - ``test=caches``
+     - Every set filled in both ways, hit and refilled, twice with a flush
+       between, where each phase must make exactly the line requests that the
+       victim and LRU rules give. The lowest free miss register takes a new
+       miss. ``EVT_TEXEL_HITS`` rises by exactly four a hit lookup. The
+       results stall until the partitions run out of result credits, one bank
+       is read by every tap, and pages that differ only in the second-level
+       page-table tag or in one page-number bit are looked up in turn.
 
 Each unit has a self-checking testbench of its own in tests/units:
 
