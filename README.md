@@ -31,18 +31,24 @@ off: no level has a clock tree or routing yet, and `signoff` has judged only the
 | top placed setup slack at SS | no worse than -44 ps | +4.97 ps | run 007 |
 | SLVT share | at most 32% | 27.5% partition, 27.6% top | runs 006, 007 |
 | channels between partitions | at most 12 um | 8.1 um | run 007 |
-| clock insertion, skew, hold buffers, IR drop | 595 ps, 100 ps, 10%, 3% | not measured (no clock tree yet) | |
-| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; the rest not run | `make ci` |
+| partition clock insertion from its pin at SS | at most 330 ps | 237.5 to 287.2 ps (estimated wires) | run 008 |
+| partition hold buffers | under 10% of cell area | 7.0% | run 008 |
+| insertion and skew across both levels, IR drop | 595 ps, 100 ps, 3% | not measured (no top clock tree, no routing) | |
+| mutants caught (top draw / partition draw) | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 / 24 of 30 and passing in control | `signoff --only mutants` |
+| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; mutants pass at the top and are open at the partition; the rest not run | `make ci` |
 
 Slack figures are at placement with estimated parasitics and ideal clocks, and the SRAM timing
 rests on typical-only views with a 10% derate, so they are estimates.
 
 ## Open items
 
-- Clock trees, routing, GDS, the hand-off views and the whole `signoff run` at both levels are not
-  done; flat timing, the scan shift simulation, the four-state simulation and the target scripts
+- The partition has a first clock tree (run 008, estimated parasitics); the top's tree, routing,
+  GDS, the hand-off views and the whole `signoff run` at both levels are not done; flat timing, the scan shift simulation, the four-state simulation and the target scripts
   for insertion, skew, IR drop and hold-buffer area are not written yet.
-- Mutants and coverage are not in CI yet (see `signoff/pending`).
+- The partition's own draw of mutants catches 24 of 30 against a bar of 26, and coverage is not
+  run yet (both in `signoff/pending`). Two survivors of the top's draw change only the order in
+  which the regroup buffer issues stored taps on different pages, which the specification leaves
+  free, and one needs a fill word held in its bank queue longer than any stream of the bench makes.
 - The outlines came out larger than the plan's (86.78 x 171.45 um against about 80 x 160 um for the
   partition, 216.0 x 353.16 um for the top) because the partition has 5,668 flops; the spine is
   40.28 um wide, set by its 597 pins on M5 and M7, against the plan's 56 um.
@@ -57,9 +63,13 @@ sign-off: only its `SIGNOFF PASS` counts as signed off. `rumur` (Debian package)
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (`make ci`) | the test command: lock, design and bench at both levels, mutants, the partition through global placement with its failure checks, `signoff --early` at both levels, and the floorplan check |
+| `bash .ci/run` (`make ci`) | the test command: the unit benches, lock, design, bench and mutants at both levels, the partition through global placement with its failure checks, `signoff --early` at both levels, and the floorplan check |
 | `make place-partition` | partition: synthesis, floorplan, power grid, scan swap, placement |
+| `make cts-partition` | partition: clock tree and repair after it |
+| `make abstract-partition` | partition: LEF and one Liberty view per corner for the top |
 | `make place-top` | top: the same stages on the partition's abstract |
+| `make unit-tests` | the unit benches of tests/units |
+| `make pictures` | the layout picture above |
 | `make model` | the two Murphi models (outside CI, under five minutes each) |
 
 `build/` holds every result and is rebuilt from the committed files; a stage reruns when the
