@@ -1182,7 +1182,9 @@ ranges that the reference model gives. The run is chosen by its plusarg.
        cycle: a level-2 stream, a level-3 stream whose pages fall back to
        level 4, and the level-2 stream drifting onto new lines, so that line
        misses fall inside the measured window. Prints
-       ``FIGURE lookups_per_cycle``.
+       ``FIGURE lookups_per_cycle``. Then 2,000 lookups of the fallback
+       stream alone, which must keep at least 0.95 lookups a cycle, because
+       the recent translations let a repeated fallback skip its SRAM reads.
    * - ``test=latency``
      - Eight lookups warmed in every partition, then 24 single lookups into
        the idle unit, each checked to hit both caches. Prints

@@ -34,8 +34,8 @@ off: no level has a clock tree or routing yet, and `signoff` has judged only the
 | partition clock insertion from its pin at SS | at most 330 ps | 237.5 to 287.2 ps (estimated wires) | run 008 |
 | partition hold buffers | under 10% of cell area | 7.0% | run 008 |
 | insertion and skew across both levels, IR drop | 595 ps, 100 ps, 3% | not measured (no top clock tree, no routing) | |
-| mutants caught (top draw / partition draw) | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 / 24 of 30 and passing in control | `signoff --only mutants` |
-| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; mutants pass at the top and are open at the partition; the rest not run | `make ci` |
+| mutants caught (top draw / partition draw) | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 / 26 of 30 and 18 of 20 | `signoff --only mutants` |
+| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; mutants pass at both levels; the rest not run | `make ci` |
 
 Slack figures are at placement with estimated parasitics and ideal clocks, and the SRAM timing
 rests on typical-only views with a 10% derate, so they are estimates.
@@ -45,10 +45,12 @@ rests on typical-only views with a 10% derate, so they are estimates.
 - The partition has a first clock tree (run 008, estimated parasitics); the top's tree, routing,
   GDS, the hand-off views and the whole `signoff run` at both levels are not done; flat timing, the scan shift simulation, the four-state simulation and the target scripts
   for insertion, skew, IR drop and hold-buffer area are not written yet.
-- The partition's own draw of mutants catches 24 of 30 against a bar of 26, and coverage is not
-  run yet (both in `signoff/pending`). Two survivors of the top's draw change only the order in
-  which the regroup buffer issues stored taps on different pages, which the specification leaves
-  free, and one needs a fill word held in its bank queue longer than any stream of the bench makes.
+- Coverage is not run yet (`signoff/pending`). Mutants pass at both levels, but some survive:
+  three change only the order in which the regroup buffer issues stored taps on different pages,
+  which the specification leaves free; one needs a fill word held in its bank queue longer than
+  any stream of the bench makes; two act only in the few cycles between a fill's completion and
+  the first hit on the filled way (LRU and fresh-way bits); one (the page-table request credit
+  held at 1) cannot change an output, since only one page-table miss is outstanding.
 - The outlines came out larger than the plan's (86.78 x 171.45 um against about 80 x 160 um for the
   partition, 216.0 x 353.16 um for the top) because the partition has 5,668 flops; the spine is
   40.28 um wide, set by its 597 pins on M5 and M7, against the plan's 56 um.
