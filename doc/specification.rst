@@ -1204,7 +1204,9 @@ ranges that the reference model gives. The run is chosen by its plusarg.
        random, toggle every cycle or stall, with gaps in the lookups and
        throttled fills. Every result and request is counted once.
    * - ``test=registers``
-     - Reset values, every register written and read back with read-only,
+     - Reset values, requests held 1, 2, 5 and 9 cycles after ``reg_ack``
+       with the acknowledge and read data checked steady, every register
+       written and read back with read-only,
        unmapped and aliased addresses, counters cleared by any write,
        directed counter cases, a flush during a stream with a second
        ``FLUSH`` write, a ``TEX_BASE`` write while it is pending and a new

@@ -30,9 +30,9 @@ step lock signoff lock
 # unit testbenches
 step units make --no-print-directory unit-tests BUILD="$build" NUM_CORES="$cores"
 
-# design, bench and mutants at both levels
-step partition-bench signoff run signoff/sampler_partition.toml --only lock,design,bench,mutants -j "$cores" --out "$out/signoff_partition"
-step top-bench signoff run signoff/bohorok_tex.toml --only lock,design,bench,mutants -j "$cores" --out "$out/signoff_top"
+# design, bench, coverage and mutants at both levels
+step partition-bench signoff run signoff/sampler_partition.toml --only lock,design,bench,coverage,mutants -j "$cores" --out "$out/signoff_partition"
+step top-bench signoff run signoff/bohorok_tex.toml --only lock,design,bench,coverage,mutants -j "$cores" --out "$out/signoff_top"
 
 # the partition through global placement
 step flow make --no-print-directory ci-flow BUILD="$build" NUM_CORES="$cores"
