@@ -12,8 +12,8 @@ export FLOW_HOME NUM_CORES PROJECT_DIR
 
 .PHONY: pictures
 .PHONY: unit-tests
-.PHONY: all synth-partition floorplan-partition pdn-partition scan-partition place-partition cts-partition abstract-partition \
-        synth-top floorplan-top pdn-top scan-top place-top check-floorplan ci-flow ci clean-partition clean-top FORCE
+.PHONY: all synth-partition floorplan-partition pdn-partition scan-partition place-partition cts-partition grt-partition route-partition eco-partition final-partition gds-partition abstract-partition \
+        synth-top floorplan-top pdn-top scan-top place-top cts-top grt-top route-top eco-top final-top gds-top abstract-top views signoff check-floorplan ci-flow ci clean-partition clean-top FORCE
 
 all: place-partition
 
@@ -97,14 +97,47 @@ $(PARTITION)/4_cts.odb: $(PARTITION)/cts.hash $(PARTITION)/3_place.odb
 	$(call openroad_stage,sampler_partition,cts,$(PARTITION)/3_place.odb)
 cts-partition: $(PARTITION)/4_cts.odb
 
+$(PARTITION)/grt.hash: $(PARTITION)/4_cts.odb FORCE
+	$(call stamp,$(PARTITION)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/corners.tcl flow/sampler_partition.sdc)
+$(PARTITION)/5_1_grt.odb: $(PARTITION)/grt.hash $(PARTITION)/4_cts.odb
+	$(call openroad_stage,sampler_partition,global_route,$(PARTITION)/4_cts.odb)
+grt-partition: $(PARTITION)/5_1_grt.odb
+
+$(PARTITION)/route.hash: $(PARTITION)/5_1_grt.odb FORCE
+	$(call stamp,$(PARTITION)/5_1_grt.odb flow/scripts/detail_route.tcl flow/scripts/corners.tcl flow/sampler_partition.sdc)
+$(PARTITION)/5_2_route.odb: $(PARTITION)/route.hash $(PARTITION)/5_1_grt.odb
+	$(call openroad_stage,sampler_partition,detail_route,$(PARTITION)/5_1_grt.odb)
+route-partition: $(PARTITION)/5_2_route.odb
+
+# the last violations are repaired on the routed database
+$(PARTITION)/eco.hash: $(PARTITION)/5_2_route.odb FORCE
+	$(call stamp,$(PARTITION)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/corners.tcl flow/sampler_partition.sdc)
+$(PARTITION)/5_3_eco.odb: $(PARTITION)/eco.hash $(PARTITION)/5_2_route.odb
+	$(call openroad_stage,sampler_partition,eco,$(PARTITION)/5_2_route.odb)
+eco-partition: $(PARTITION)/5_3_eco.odb
+
+$(PARTITION)/final.hash: $(PARTITION)/5_3_eco.odb FORCE
+	$(call stamp,$(PARTITION)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/corners.tcl flow/sampler_partition.sdc)
+$(PARTITION)/6_final.odb: $(PARTITION)/final.hash $(PARTITION)/5_3_eco.odb
+	$(call openroad_stage,sampler_partition,final,$(PARTITION)/5_3_eco.odb)
+final-partition: $(PARTITION)/6_final.odb
+
+# layout, streamed by the flow's own merge from the final DEF
+$(PARTITION)/6_final.gds: $(PARTITION)/6_final.odb
+	mkdir -p $(call orfs_results,sampler_partition)
+	cp $(PARTITION)/6_final.def $(call orfs_results,sampler_partition)/6_final.def
+	$(call orfs,sampler_partition) do-gds > $(PARTITION)/logs/gds.log 2>&1 || { tail -n 30 $(PARTITION)/logs/gds.log; exit 1; }
+	cp $(call orfs_results,sampler_partition)/6_final.gds $@
+gds-partition: $(PARTITION)/6_final.gds
+
 # hand-off views for the top
 # one corner a session, from constraints without the port driver
-$(PARTITION)/abstract.hash: $(PARTITION)/3_place.odb FORCE
-	$(call stamp,$(PARTITION)/3_place.odb flow/scripts/abstract.tcl flow/sampler_partition.sdc $(STAGE_COMMON))
-$(PARTITION)/sampler_partition.lef: $(PARTITION)/abstract.hash $(PARTITION)/3_place.odb
-	$(call openroad_stage,sampler_partition,abstract,$(PARTITION)/3_place.odb,VIEW_CORNER=slow TIMING_VIEW=1,_slow)
-	$(call openroad_stage,sampler_partition,abstract,$(PARTITION)/3_place.odb,VIEW_CORNER=fast TIMING_VIEW=1,_fast)
-	$(call openroad_stage,sampler_partition,abstract,$(PARTITION)/3_place.odb,VIEW_CORNER=typical TIMING_VIEW=1,_typical)
+$(PARTITION)/abstract.hash: $(PARTITION)/6_final.odb FORCE
+	$(call stamp,$(PARTITION)/6_final.odb $(PARTITION)/6_final.spef flow/scripts/abstract.tcl flow/sampler_partition.sdc $(STAGE_COMMON))
+$(PARTITION)/sampler_partition.lef: $(PARTITION)/abstract.hash $(PARTITION)/6_final.odb
+	$(call openroad_stage,sampler_partition,abstract,$(PARTITION)/6_final.odb,VIEW_CORNER=slow TIMING_VIEW=1,_slow)
+	$(call openroad_stage,sampler_partition,abstract,$(PARTITION)/6_final.odb,VIEW_CORNER=fast TIMING_VIEW=1,_fast)
+	$(call openroad_stage,sampler_partition,abstract,$(PARTITION)/6_final.odb,VIEW_CORNER=typical TIMING_VIEW=1,_typical)
 abstract-partition: $(PARTITION)/sampler_partition.lef
 
 # top
@@ -147,6 +180,68 @@ $(TOP)/3_place.odb: $(TOP)/place.hash $(TOP)/2_3_scan.odb
 	$(call openroad_stage,bohorok_tex,place,$(TOP)/2_3_scan.odb)
 place-top: $(TOP)/3_place.odb
 
+$(TOP)/cts.hash: $(TOP)/3_place.odb FORCE
+	$(call stamp,$(TOP)/3_place.odb flow/scripts/cts.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
+$(TOP)/4_cts.odb: $(TOP)/cts.hash $(TOP)/3_place.odb
+	$(call openroad_stage,bohorok_tex,cts,$(TOP)/3_place.odb)
+cts-top: $(TOP)/4_cts.odb
+
+$(TOP)/grt.hash: $(TOP)/4_cts.odb FORCE
+	$(call stamp,$(TOP)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
+$(TOP)/5_1_grt.odb: $(TOP)/grt.hash $(TOP)/4_cts.odb
+	$(call openroad_stage,bohorok_tex,global_route,$(TOP)/4_cts.odb)
+grt-top: $(TOP)/5_1_grt.odb
+
+$(TOP)/route.hash: $(TOP)/5_1_grt.odb FORCE
+	$(call stamp,$(TOP)/5_1_grt.odb flow/scripts/detail_route.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
+$(TOP)/5_2_route.odb: $(TOP)/route.hash $(TOP)/5_1_grt.odb
+	$(call openroad_stage,bohorok_tex,detail_route,$(TOP)/5_1_grt.odb)
+route-top: $(TOP)/5_2_route.odb
+
+# the last violations are repaired on the routed database
+$(TOP)/eco.hash: $(TOP)/5_2_route.odb FORCE
+	$(call stamp,$(TOP)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
+$(TOP)/5_3_eco.odb: $(TOP)/eco.hash $(TOP)/5_2_route.odb
+	$(call openroad_stage,bohorok_tex,eco,$(TOP)/5_2_route.odb)
+eco-top: $(TOP)/5_3_eco.odb
+
+$(TOP)/final.hash: $(TOP)/5_3_eco.odb FORCE
+	$(call stamp,$(TOP)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
+$(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_3_eco.odb
+	$(call openroad_stage,bohorok_tex,final,$(TOP)/5_3_eco.odb)
+final-top: $(TOP)/6_final.odb
+
+# the partition's layout is merged in as a block
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION)/6_final.gds
+	mkdir -p $(call orfs_results,bohorok_tex)
+	cp $(TOP)/6_final.def $(call orfs_results,bohorok_tex)/6_final.def
+	$(call orfs,bohorok_tex) 'ADDITIONAL_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(abspath $(PARTITION))/sampler_partition.lef' \
+	  'ADDITIONAL_GDS=$(abspath $(PARTITION))/6_final.gds' do-gds > $(TOP)/logs/gds.log 2>&1 || { tail -n 30 $(TOP)/logs/gds.log; exit 1; }
+	cp $(call orfs_results,bohorok_tex)/6_final.gds $@
+gds-top: $(TOP)/6_final.gds
+
+# hand-off views of the top
+$(TOP)/abstract.hash: $(TOP)/6_final.odb FORCE
+	$(call stamp,$(TOP)/6_final.odb $(TOP)/6_final.spef flow/scripts/abstract.tcl flow/bohorok_tex.sdc $(STAGE_COMMON))
+$(TOP)/bohorok_tex.lef: $(TOP)/abstract.hash $(TOP)/6_final.odb
+	$(call openroad_stage,bohorok_tex,abstract,$(TOP)/6_final.odb,VIEW_CORNER=slow TIMING_VIEW=1,_slow)
+	$(call openroad_stage,bohorok_tex,abstract,$(TOP)/6_final.odb,VIEW_CORNER=fast TIMING_VIEW=1,_fast)
+	$(call openroad_stage,bohorok_tex,abstract,$(TOP)/6_final.odb,VIEW_CORNER=typical TIMING_VIEW=1,_typical)
+abstract-top: $(TOP)/bohorok_tex.lef
+
+# every level's GDS, LEF, Liberty by corner, netlist, SPEF and SDC in one folder a level
+VIEWS := $(BUILD)/views
+views: $(PARTITION)/6_final.gds $(PARTITION)/sampler_partition.lef $(TOP)/6_final.gds $(TOP)/bohorok_tex.lef
+	for level in sampler_partition bohorok_tex; do \
+	  mkdir -p $(VIEWS)/$$level && \
+	  cp $(BUILD)/$$level/6_final.gds $(VIEWS)/$$level/$$level.gds && \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_slow.lib $(BUILD)/$$level/$${level}_fast.lib \
+	    $(BUILD)/$$level/$${level}_typical.lib $(VIEWS)/$$level/ && \
+	  cp $(BUILD)/$$level/6_final.v $(VIEWS)/$$level/$$level.v && \
+	  cp $(BUILD)/$$level/6_final.spef $(VIEWS)/$$level/$$level.spef && \
+	  cp $(BUILD)/$$level/6_final.sdc $(VIEWS)/$$level/$$level.sdc || exit 1; \
+	done
+
 # checks
 # layout picture
 # doc/images/sampler_partition_placed.png is made here from the placed partition and committed
@@ -176,3 +271,62 @@ clean-partition:
 
 clean-top:
 	rm -rf $(TOP)
+
+# targets that sign-off does not measure
+# a % in a parasitics path stands for the corner, and none leaves that level's parasitics out
+.PHONY: flat-timing check-targets pin-order
+FLAT_PARTITION_NETLIST ?= $(PARTITION)/6_final.v
+FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
+FLAT_PARTITION_SPEF ?= $(PARTITION)/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
+FLAT_REPORTS ?= $(BUILD)/flat_timing
+flat_session = mkdir -p $(FLAT_REPORTS)/$(1)/$(2) && \
+	env SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(FLAT_REPORTS)/$(1)/$(2) \
+	FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_PARTITION_SPEF=$(subst %,$(2),$(FLAT_PARTITION_SPEF)) FLAT_TOP_SPEF=$(subst %,$(2),$(FLAT_TOP_SPEF)) \
+	sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/flat_timing.tcl > $(FLAT_REPORTS)/$(1)/$(2)/flat_timing.log 2>&1 || status=1; \
+	grep -E '^(flat_timing|parasitics|constraints|slack|boundary|clock|miss)' $(FLAT_REPORTS)/$(1)/$(2)/flat_timing.log;
+flat-timing:
+	@status=0; \
+	$(call flat_session,func,slow) \
+	$(call flat_session,func,fast) \
+	$(call flat_session,shift,slow) \
+	$(call flat_session,shift,fast) \
+	exit $$status
+
+TARGETS_PARTITION_DB ?= $(PARTITION)/6_final.odb
+TARGETS_TOP_DB ?= $(TOP)/6_final.odb
+TARGETS_PARTITION_REPORT ?= $(BUILD)/signoff/sampler_partition/report.json
+TARGETS_TOP_REPORT ?= $(BUILD)/signoff/bohorok_tex/report.json
+check-targets:
+	env TARGETS_PARTITION_DB=$(TARGETS_PARTITION_DB) TARGETS_TOP_DB=$(TARGETS_TOP_DB) \
+	  TARGETS_PARTITION_REPORT=$(TARGETS_PARTITION_REPORT) TARGETS_TOP_REPORT=$(TARGETS_TOP_REPORT) \
+	  TARGETS_PIN_ORDER=doc/pin_order.rst openroad -exit -no_init -threads $(NUM_CORES) scripts/check_targets.tcl
+
+# doc/pin_order.rst is generated here from the placed top and committed
+PIN_ORDER_DB ?= $(TOP)/3_place.odb
+pin-order:
+	env PIN_ORDER_DB=$(PIN_ORDER_DB) PIN_ORDER_DOC=doc/pin_order.rst openroad -exit -no_init -threads $(NUM_CORES) scripts/pin_order.tcl
+
+# own simulation checks
+# scan shift through every chain, on netlists written from the final databases or named by PARTITION_NETLIST and TOP_NETLIST
+.PHONY: scan-sim fourstate-sim
+scan-sim:
+	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) PARTITION_NETLIST=$(PARTITION_NETLIST) TOP_NETLIST=$(TOP_NETLIST) scripts/scan_shift.sh
+
+# no unknown control output after reset, on the synthesized netlists
+fourstate-sim:
+	BUILD=$(BUILD) PARTITION_SYNTH_NETLIST=$(PARTITION_SYNTH_NETLIST) TOP_SYNTH_NETLIST=$(TOP_SYNTH_NETLIST) scripts/fourstate.sh
+
+# every level from the netlists to GDS, the sign-off command at each level, then the own checks
+# every step runs after a failure, and the target fails if any step failed
+.PHONY: signoff
+signoff: views
+	@status=0; \
+	signoff run signoff/sampler_partition.toml -j $(NUM_CORES) --out $(BUILD)/signoff/sampler_partition || status=1; \
+	signoff run signoff/bohorok_tex.toml -j $(NUM_CORES) --out $(BUILD)/signoff/bohorok_tex || status=1; \
+	$(MAKE) --no-print-directory scan-sim BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory fourstate-sim BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory flat-timing BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory check-targets BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
+	exit $$status

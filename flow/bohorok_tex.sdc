@@ -48,7 +48,10 @@ set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# timing views are written without the driver, which write_timing_model would fold into every arc
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # port budgets
@@ -97,10 +100,12 @@ set_output_delay {*}$register_side -max $other [get_ports {scan_out[8]}]
 set_output_delay {*}$register_side -min 0 [get_ports {scan_out[8]}]
 
 # resets
-set_input_delay {*}$core -max $other [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$register_side -max $other [get_ports reg_rst_n]
-set_input_delay {*}$register_side -min 0 [get_ports reg_rst_n]
+# their delays count from the clock's edge at the pin, not from the tree's mean arrival, because the
+# bound below ignores clock latency and would otherwise charge the tree to the launch side alone
+set_input_delay -clock clk -max $other [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock reg_clk -max $other [get_ports reg_rst_n]
+set_input_delay -clock reg_clk -min 0 [get_ports reg_rst_n]
 # rst_n and reg_rst_n are asynchronous at the pin and each feeds only its own two-flop synchronizer,
 # so their paths are bounded to one core period instead of timed against a clock
 set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]

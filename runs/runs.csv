@@ -7,3 +7,8 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 006,2026-12-22,sampler_partition,global placement,71.09,0,2.6,,,4112,25517,e90397e,timing-fixed RTL; no repair needed; SLVT 27.5%; die 86.78 x 171.45 um; 51% design utilization
 007,2026-12-22,bohorok_tex,global placement,4.97,0,23.4,,,2750,16625,e90397e,on the abstract of run 006; die 216.0 x 353.16 um; SLVT 27.6%; worst path l2_fill_data input to the fill buffer
 008,2026-12-22,sampler_partition,clock tree,32.0,0,5.0,,,4639,31079,1cbcb8d with uncommitted cts.tcl,on the database of run 006; insertion at SS 237.5 to 287.2 ps (mean 261.1) over 5668 flops and 6 SRAMs; 4384 hold buffers at 7.0% of cell area; hold +11.4 ps at SS and +5.0 ps at FF; SLVT 22.6%; placement parasitics
+009,2026-12-23,sampler_partition,global route,4.9,0,-0.9,0,,,,uncommitted flow stages on run 008's tree,clock nets of bank 1's fill queue routed round bank 0; before repair setup -35.2 and FF hold -109.0; arrivals 245.8 to 410.7 ps; 823 hold buffers
+010,2026-12-23,sampler_partition,global route,20.1,0,-60.6,0,,,,uncommitted,channel without rows; figures before repair; bank 1 clocked at 428.1 ps; hold repair on global-route parasitics too slow and stopped
+011,2026-12-23,sampler_partition,global route,-31.8,-31.8,-7.4,0,,,,uncommitted,bank 1 clock buffer at the channel mouth; 444 hold buffers at global route; fill queue entries 2 and 3 of bank 1 at 380 to 404 ps
+012,2026-12-23,sampler_partition,detailed route (failed),,,,,,,,uncommitted,DRT-0255 at the inner banks' pin edge; rows now stop 4.32 um short of macro sides
+013,2026-12-23,bohorok_tex,clock tree (trial),-250.5,-913.8,8.1,,,,21343,uncommitted,trial view of run 011; partition pins 237.3 to 245.6 ps; spine registers at a mean of 606.1 ps; reset input delays fixed

@@ -1,55 +1,18 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-set design $::env(DESIGN)
-source $platform/liberty_suppressions.tcl
-
-# both corners in one session
-# hold is repaired at SS and FF together, setup binds at SS
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {LVT RVT SLVT} {
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-  }
-}
-
-# memories, typical view at both corners
-# a library name is read once a session, so the fast corner gets a renamed run-time copy
-foreach memory {fakeram_256x64 fakeram7_256x32 fakeram_32x46} {
-  read_liberty -corner slow $platform/lib/NLDM/$memory.lib
-  set text [exec cat $platform/lib/NLDM/$memory.lib]
-  set copy $::env(BUILD_DIR)/${memory}_fast.lib
-  set channel [open $copy w]
-  puts $channel [regsub "library\\($memory\\)" $text "library(${memory}_fast)"]
-  close $channel
-  read_liberty -corner fast $copy
-}
-read_db $::env(STAGE_IN)
-
-set block [ord::get_db_block]
-set reports $::env(BUILD_DIR)/reports
-set sdc $::env(PROJECT_DIR)/flow/$design.sdc
+# both corners, with ideal clocks until the tree is built
+set before_tree 1
+source $::env(PROJECT_DIR)/flow/scripts/corners.tcl
 read_sdc $sdc
 
 # scan_en free, as at placement
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
-# parasitics
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-
-set base_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_dont_use $base_dont_use
-
 # memory clock pins off the tree
 # the tree builder would give the memories a macro tree of their own, clocked well before the
 # flops. they are hung on the register tree once it is built.
 set memory_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
     set iterm [$inst findITerm clk]
     lappend memory_clocks $iterm
     $iterm disconnect
@@ -69,7 +32,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L}
 proc ungated {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
-      return 1
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -107,8 +70,64 @@ foreach iterm $memory_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect [[$best findITerm Y] getNet]
+  set net [[$best findITerm Y] getNet]
+  $iterm connect $net
   puts "cts: [[$iterm getInst] getName] clock on [$best getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um away"
+}
+
+# memories in the channel
+# a clock pin that faces the channel without rows is reached round the inner bank, and was clocked
+# 140 ps after the flops. it gets a buffer of its own in the row at the channel's mouth, fed from
+# above the leaves there.
+set dbu [$block getDbUnitsPerMicron]
+set memory_buffers 0
+foreach iterm $memory_clocks {
+  lassign [$iterm getAvgXY] -> x y
+  set any_row ""
+  set row_distance ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set distance [expr {max([$box xMin] - $x, $x - [$box xMax], 0) + max([$box yMin] - $y, $y - [$box yMax], 0)}]
+    if {$any_row eq "" || $distance < $any_row} {
+      set any_row $distance
+    }
+    if {$x < [$box xMin] || $x > [$box xMax]} continue
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$row_distance eq "" || $distance < $row_distance} {
+      set row_distance $distance
+      set mouth [list [expr {min($x, [$box xMax] - 2 * $dbu)}] [$box yMin]]
+    }
+  }
+  if {$any_row < 6 * $dbu || $row_distance eq ""} continue
+  lassign $mouth mouth_x mouth_y
+  set best ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $mouth_x) + abs($leaf_y - $mouth_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  # a pin more than 20 um up the channel is fed one level higher again
+  set feed [[$best findITerm A] getNet]
+  if {$row_distance > 20 * $dbu} {
+    set parent [[$feed getFirstOutput] getInst]
+    if {[string match BUF* [[$parent getMaster] getName]]} {
+      set feed [[$parent findITerm A] getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_memory_$memory_buffers]
+  $buffer setLocation $mouth_x $mouth_y
+  $buffer setPlacementStatus PLACED
+  set memory_net [odb::dbNet_create $block clknet_memory_$memory_buffers]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $memory_net
+  $iterm disconnect
+  $iterm connect $memory_net
+  incr memory_buffers
+  puts "cts: [[$iterm getInst] getName] clock on [$buffer getName] at [format %.1f [expr {double($mouth_x) / $dbu}]] [format %.1f [expr {double($mouth_y) / $dbu}]], [format %.1f [expr {double($row_distance) / $dbu}]] um from the pin, fed from [$feed getName]"
 }
 repair_clock_nets
 unset_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
@@ -215,6 +234,9 @@ proc first_slack {file} {
 }
 puts "cts: insertion at SS over [llength $arrivals] sinks, min [format %.1f [lindex $arrivals 0]] max [format %.1f [lindex $arrivals end]] mean [format %.1f $mean] ps, spread [format %.1f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]] ps"
 puts "cts: memory clock arrivals at SS $memory_arrivals ps"
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sampler_partition"] -filter "name == clk"] {
+  puts "cts: [get_full_name $pin] arrival at SS [format %.1f [get_property $pin arrival_max_rise]] ps"
+}
 puts "cts: setup slack at SS [first_slack $reports/cts_setup_slow.txt], hold slack at SS [first_slack $reports/cts_hold_slow.txt], at FF [first_slack $reports/cts_hold_fast.txt]"
 puts "cts: [exec cat $reports/cts_wns.txt] [exec cat $reports/cts_tns.txt] [exec cat $reports/cts_whs.txt], [llength $cells] cells"
 puts "cts: [llength $hold_buffers] hold buffers, [format %.2f $hold_share]% of cell area, SLVT [format %.1f $slvt_share]%"

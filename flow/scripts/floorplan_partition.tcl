@@ -162,9 +162,12 @@ foreach inst [concat $tag_memory $banks $page_table] {
 }
 
 # keep-outs
-# rows stop 1.08 um short of every macro. in front of the pins a soft blockage keeps the placer out of
-# the room for five hold buffers an input pin, which repair may use later.
+# rows stop 1.08 um above and below every macro, and 4.32 um short of its sides. every macro side
+# that faces rows carries its pins, and with 1.08 um there the router found no path from the cells
+# at the row ends to the inner banks' pins. in front of the pins a soft blockage keeps the placer
+# out of the room for five hold buffers an input pin, which repair may use later.
 set halo 1.08
+set pin_halo 4.32
 set hold_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set hold_buffer_area [expr {[$hold_buffer getWidth] * [$hold_buffer getHeight] / double($dbu * $dbu)}]
 foreach inst [concat $tag_memory $banks $page_table] {
@@ -180,7 +183,7 @@ foreach inst [concat $tag_memory $banks $page_table] {
   }
   set depth [expr {max(2.0, $inputs * 5 * $hold_buffer_area / ($y1 - $y0))}]
   puts "keep-out: [$inst getName] $inputs inputs, hold room [format %.2f $depth] um"
-  create_blockage -region [list [expr {$x0 - $halo - $depth}] $y0 [expr {$x0 - $halo}] $y1] -soft
+  create_blockage -region [list [expr {$x0 - $pin_halo - $depth}] $y0 [expr {$x0 - $pin_halo}] $y1] -soft
 }
 
 # channels between stacked macros take no logic
@@ -197,8 +200,15 @@ for {set i 0} {$i < 3} {incr i} {
   }
 }
 
+# the channel between the bank columns has no rows
+# flops placed there were clocked from buffers legalized to the far side of an inner bank, and the
+# tree's nets were routed round the bank, 120 ps late. rows that the halos leave narrower than the
+# channel are removed, and the outer banks' pins are reached from the channel's ends.
+set channel_rows [expr {$outer_x - $inner_x - $bank_width - 2 * $pin_halo}]
+cut_rows -halo_width_x $pin_halo -halo_width_y $halo -row_min_width [expr {$channel_rows + 0.5}]
+
 # taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $pin_halo -halo_width_y $halo
 
 write_db $::env(STAGE_OUT)

@@ -128,8 +128,28 @@ foreach name $names {
 }
 puts "pins: [llength $names] at a [format %.3f $step] um step"
 
+# unloaded buffers
+# hierarchical synthesis leaves a buffer on every bit of a module output that the parent leaves
+# unread (the fill return's page-table copy of the fill data), so they are removed
+set removed 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts "unloaded buffers removed: $removed"
+
 # taps and end caps, in the spine and the channels
+# rows stop 4.32 um short of the sides of every macro, which face the pin edges, and 1.08 um above
+# and below, so that the router can reach dense pin edges from the row ends
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 1.08 -halo_width_y 1.08
+  -halo_width_x 4.32 -halo_width_y 1.08
 
 write_db $::env(STAGE_OUT)

@@ -1,0 +1,31 @@
+source $::env(PROJECT_DIR)/flow/scripts/corners.tcl
+
+# global route
+# the platform's 0.25 adjustment on every layer; congestion is reported, never allowed to stand
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+pin_access
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+timing_summary grt_before_repair
+
+# repair on global-route parasitics
+# each repair is followed by legalization and an incremental route of the nets it touched
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp -verbose
+# hold buffers stay out of SLVT, and 10 ps are kept for the block's hold in flat timing
+set_dont_use *_ASAP7_75t_SL
+repair_timing -hold -hold_margin 10 -verbose
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $base_dont_use
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
+
+# antennas: the kit's technology LEF has no antenna rules, so this reports and repairs nothing
+check_antennas -report_file $reports/grt_antennas.log
+
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+timing_summary grt
+write_db $::env(STAGE_OUT)
