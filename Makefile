@@ -109,17 +109,18 @@ $(PARTITION)/5_2_route.odb: $(PARTITION)/route.hash $(PARTITION)/5_1_grt.odb
 	$(call openroad_stage,sampler_partition,detail_route,$(PARTITION)/5_1_grt.odb)
 route-partition: $(PARTITION)/5_2_route.odb
 
-# the last violations are repaired on the routed database
+# the last violations are repaired on the routed database. the stage stops at its incremental
+# global route on the partition (GRT-0116), so the final stage still starts from the routed database
 $(PARTITION)/eco.hash: $(PARTITION)/5_2_route.odb FORCE
 	$(call stamp,$(PARTITION)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/corners.tcl flow/sampler_partition.sdc)
 $(PARTITION)/5_3_eco.odb: $(PARTITION)/eco.hash $(PARTITION)/5_2_route.odb
 	$(call openroad_stage,sampler_partition,eco,$(PARTITION)/5_2_route.odb)
 eco-partition: $(PARTITION)/5_3_eco.odb
 
-$(PARTITION)/final.hash: $(PARTITION)/5_3_eco.odb FORCE
-	$(call stamp,$(PARTITION)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/corners.tcl flow/sampler_partition.sdc)
-$(PARTITION)/6_final.odb: $(PARTITION)/final.hash $(PARTITION)/5_3_eco.odb
-	$(call openroad_stage,sampler_partition,final,$(PARTITION)/5_3_eco.odb)
+$(PARTITION)/final.hash: $(PARTITION)/5_2_route.odb FORCE
+	$(call stamp,$(PARTITION)/5_2_route.odb flow/scripts/final.tcl flow/scripts/corners.tcl flow/sampler_partition.sdc)
+$(PARTITION)/6_final.odb: $(PARTITION)/final.hash $(PARTITION)/5_2_route.odb
+	$(call openroad_stage,sampler_partition,final,$(PARTITION)/5_2_route.odb)
 final-partition: $(PARTITION)/6_final.odb
 
 # layout, streamed by the flow's own merge from the final DEF
@@ -198,17 +199,17 @@ $(TOP)/5_2_route.odb: $(TOP)/route.hash $(TOP)/5_1_grt.odb
 	$(call openroad_stage,bohorok_tex,detail_route,$(TOP)/5_1_grt.odb)
 route-top: $(TOP)/5_2_route.odb
 
-# the last violations are repaired on the routed database
+# the last violations are repaired on the routed database, as a stage of its own
 $(TOP)/eco.hash: $(TOP)/5_2_route.odb FORCE
 	$(call stamp,$(TOP)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
 $(TOP)/5_3_eco.odb: $(TOP)/eco.hash $(TOP)/5_2_route.odb
 	$(call openroad_stage,bohorok_tex,eco,$(TOP)/5_2_route.odb)
 eco-top: $(TOP)/5_3_eco.odb
 
-$(TOP)/final.hash: $(TOP)/5_3_eco.odb FORCE
-	$(call stamp,$(TOP)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
-$(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_3_eco.odb
-	$(call openroad_stage,bohorok_tex,final,$(TOP)/5_3_eco.odb)
+$(TOP)/final.hash: $(TOP)/5_2_route.odb FORCE
+	$(call stamp,$(TOP)/5_2_route.odb flow/scripts/final.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
+$(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_2_route.odb
+	$(call openroad_stage,bohorok_tex,final,$(TOP)/5_2_route.odb)
 final-top: $(TOP)/6_final.odb
 
 # the partition's layout is merged in as a block
@@ -243,11 +244,13 @@ views: $(PARTITION)/6_final.gds $(PARTITION)/sampler_partition.lef $(TOP)/6_fina
 	done
 
 # checks
-# layout picture
-# doc/images/sampler_partition_placed.png is made here from the placed partition and committed
-pictures: $(PARTITION)/3_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PARTITION)/3_place.odb PICTURE_PNG=doc/images/sampler_partition_placed.png \
-	  PICTURE_WIDTH=360 openroad -exit -no_init flow/scripts/layout_picture.tcl
+# layout pictures
+# the routed partition and top are drawn into doc/images and committed
+pictures: $(PARTITION)/6_final.odb $(TOP)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PARTITION)/6_final.odb PICTURE_PNG=doc/images/sampler_partition_routed.png \
+	  PICTURE_WIDTH=360 PICTURE_WIRES=1 openroad -exit -no_init flow/scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP)/6_final.odb PICTURE_PNG=doc/images/bohorok_tex_routed.png \
+	  PICTURE_WIDTH=480 PICTURE_WIRES=1 openroad -exit -no_init flow/scripts/layout_picture.tcl
 
 check-floorplan: $(PARTITION)/3_place.odb
 	CHECK_DB=$(PARTITION)/3_place.odb openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl

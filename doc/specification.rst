@@ -972,9 +972,9 @@ at mid-height with ``rst_n``, ``evt_*`` and the scan ports above it, and
 
 The macros stand in one column against the far long edge, stacked from the
 south, with their pins (left edge, M4) facing the pin edge. Their origins lie
-on a 2.16 um grid, which is both the row pitch and the M4 track pitch. The
-positions below are those of run 006, measured from the south edge of the
-partition:
+on a 2.16 um grid from the die's origin, which is a multiple of both the row
+pitch and the M4 track pitch, so every SRAM pin lies on an M4 track. The
+positions below are measured from the south edge of the partition:
 
 .. list-table::
    :header-rows: 1
@@ -983,22 +983,32 @@ partition:
      - y (um)
      - height (um)
    * - tag SRAM
-     - 5.40 to 16.60
+     - 4.32 to 15.52
      - 11.2
    * - four data banks, 2 by 2
-     - 20.52 to 105.72
+     - 19.44 to 104.64
      - 84.0 and a 1.2 um gap
    * - page-table SRAM
-     - 126.36 to 168.36
+     - 127.44 to 169.44
      - 42.0
 
-The bank block is 2 x 16.72 + 10 = 43.44 um wide, with the 10 um logic
-channel between its two columns holding the outer column's staging
-registers. About 40 um remain between the pin edge and the bank block for the
-logic, which is placed in data-flow order. Channels narrower than 6 um
-between stacked macros get soft blockages, every macro is kept 1.08 um clear
-of the rows, and in front of its pins a soft blockage leaves room for five
-hold buffers an input pin.
+The bank block is 2 x 16.72 + 10 = 43.44 um wide. The channel between its two
+columns has no rows, because a channel that can be entered only at its ends
+cannot be reached by the clock tree without a detour round a bank. The outer
+banks' pins are wired up the channel from the rows below and above the banks.
+Rows stop 1.08 um above and below every macro and 4.32 um short of its sides,
+because every side that faces rows carries the macro's pins. In front of the
+pins a soft blockage leaves room for five hold buffers an input pin, and
+channels narrower than 6 um between stacked macros get soft blockages.
+
+The SRAM pins are 24 nm squares on M4 at the macro's west edge, inside the
+macro's M4 obstruction. Where an M3 track crosses them, the router reaches for a
+via inside the obstruction and finds no path, and where an edge of the 0.57 um
+routing grid crosses them, a detailed-routing worker cut on that edge can leave
+the pin without a path. Each macro is therefore moved west by whole sites until
+no M3 or M5 track and no grid edge crosses its pins. The SRAMs stand at
+x = 42.066 um (inner banks), 68.850 um (outer banks), 79.326 um (tag SRAM) and
+77.166 um (page-table SRAM), so the bank channel is 10.06 um wide.
 
 Top
 ---
@@ -1008,27 +1018,37 @@ The top is derived from the partition's outline and the spine's width.
 The spine is the widest of three needs. Its 597 pins, half on M5 and half on
 M7 at two M7 tracks (0.128 um) a pin, take 299 x 0.128 + 2 = 40.3 um. Its
 cells, 2,092 um² after synthesis, with the scan swap, the 14% allowance and
-its 1,404 um² memory, take 21.6 um at 54% over the full height. The memory
-(16.72 um) with 10 um of logic either side takes 36.7 um. The pins set the
-spine at 40.28 um (rounded up to the site width).
+its 1,404 um² memory, take 21.5 um at 54% over the full height. The memory
+(16.72 um) needs 20 um either side, because beside it the spine carries the
+memory's pins, the south partitions' pins and the buses to the north
+partitions. With 10 um either side, a trial global route of the top spent 23
+passes on overflow and routed nets beside the memory round the die. The
+memory sets the spine at 56.75 um (rounded up to the site width).
 
-The die is 2 x 86.78 + 40.28 + 2 x 1.08 = 216.0 um wide, and
+The die is 2 x 86.78 + 56.75 + 2 x 1.08 = 232.47 um wide, and
 2 x 171.45 + 8.1 + 2 x 1.08 = 353.16 um high, where the 8.1 um channel
-between north and south partitions is within the 12 um limit. These are the
-figures of run 007. ``u_part_se`` and ``u_part_ne`` are placed as drawn (R0,
+between north and south partitions is within the 12 um limit.
+``u_part_se`` and ``u_part_ne`` are placed as drawn (R0,
 pins facing west), and ``u_part_sw`` and ``u_part_nw`` mirrored (MY), so all
-four pin edges face the spine.
+four pin edges face the spine. The partition's pins are 24 nm high on M4, so
+each partition is moved toward the channel by the least amount (under one
+track pitch of 0.048 um) that puts its pins on the top's M4 tracks: the south
+pair stands at y = 1.104 um and the north pair at y = 180.624 um, which leaves
+an 8.07 um channel.
 
 The request, result and L2 registers sit at the spine's foot, with the
 second-level page-table SRAM (16.72 by 84 um) in the middle of the spine,
-21.6 um above the core's south edge. Buses to
+its origin at y = 23.76 um on the 2.16 um grid from the die's origin, so that
+its pins lie on M4 tracks. Buses to
 the north partitions run up the spine and over the south partitions on M6
 and M7. The ``lk_*`` pins of a north partition lie up to about 350 um from
 the foot.
 
 Every top pin is on the south edge at the spine's foot, alternately on M5
 (299 pins) and M7 (298 pins), 0.064 um apart, in the shader core's pin order
-(Bohorok-TEX interfaces, section Port timing).
+(Bohorok-TEX interfaces, section Port timing). The order is written out in
+the pin order document, generated from the placed top by
+``scripts/pin_order.tcl``, and is held from RTL freeze on.
 
 Routing uses M1 to M5 in the partition. M6 and M7 run over the partitions,
 and M8 and M9 carry the top's power.
@@ -1036,33 +1056,43 @@ and M8 and M9 carry the top's power.
 Clock tree
 ==========
 
-The partition's clock pin is at the middle of its pin edge, and its tree is
-balanced to every flop and SRAM clock pin. The top's tree starts at the south
-pin, runs a trunk up the spine and delivers the clock to the four partition
-pins at one arrival, so that each partition's port registers and the spine
-registers that face them are clocked together. The spine registers next to
-the root are delayed to the common arrival. SRAM clock pins hang on the
-register tree.
+The partition's clock pin is at the middle of its pin edge, and its tree of
+LVT ``BUFx12`` buffers is balanced to every flop. The SRAM clock pins are taken
+off the tree while it is built, because the tree builder would give them a
+macro tree of their own clocked well before the flops, and are then hung on
+the nearest leaf net that drives flops without a clock gate. The clock pin of
+bank 1 faces the bank channel, which has no rows, so it gets a buffer of its
+own in the row at the channel's mouth, fed from two levels above the leaves.
+
+The top's tree starts at the south pin and treats the four partition clock
+pins as sinks. The tree builder reads each partition's clock-tree path from
+its timing view and delays the spine's registers to the partitions' inner
+registers, so each partition's port registers and the spine registers that
+face them are clocked together. The spine's SRAM hangs on the register tree.
+
+The partition's clock latency budget, which all four copies meet, is the
+insertion from its clock pin measured on the routed partition with extracted
+parasitics (late arrivals at SS with the 5% derate):
 
 .. list-table::
    :header-rows: 1
 
    * - segment
-     - insertion at SS
+     - budget at SS
+     - measured
    * - clock port to partition clock pins
-     - at most 230 ps
+     - at most 260 ps
+     - 232.4 to 246.1 ps (top tree stage, estimated wires)
    * - partition clock pin to flop or SRAM clock pin
-     - at most 330 ps
+     - 220 to 310 ps
+     - 228.3 to 304.9 ps, mean 261.6 ps
    * - total, against the 595 ps limit
-     - at most 560 ps (35 ps margin)
+     - at most 570 ps
+     - at most 551.0 ps
 
-The 276 um trunk needs about 215 ps at best, so flops and clock buffers are
-LVT (named first), and clock wires are estimated and routed on M5 to M7 with
-their own RC. With the platform's default clock wire (51 ohm/um) the trunk
-alone takes about 280 ps. Skew is at most 100 ps across both levels and is
-measured on flat timing. The insertion measured on the first routed
-partition, with its spread, becomes the clock latency budget that all four
-copies meet. That figure is given after the first routed partition.
+The flops and clock buffers are LVT (named first), and clock wires are
+estimated on M5 with its own RC. Skew and insertion across both levels are
+measured on flat timing (section Figures).
 
 Timing budgets
 ==============

@@ -12,3 +12,7 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 011,2026-12-23,sampler_partition,global route,-31.8,-31.8,-7.4,0,,,,uncommitted,bank 1 clock buffer at the channel mouth; 444 hold buffers at global route; fill queue entries 2 and 3 of bank 1 at 380 to 404 ps
 012,2026-12-23,sampler_partition,detailed route (failed),,,,,,,,uncommitted,DRT-0255 at the inner banks' pin edge; rows now stop 4.32 um short of macro sides
 013,2026-12-23,bohorok_tex,clock tree (trial),-250.5,-913.8,8.1,,,,21343,uncommitted,trial view of run 011; partition pins 237.3 to 245.6 ps; spine registers at a mean of 606.1 ps; reset input delays fixed
+014,2026-12-23,sampler_partition,detailed route (failed),,,,,,,,uncommitted,inner banks and page table moved off the M3 tracks; one clock net left in the third pass; rerun with another seed
+015,2026-12-23,sampler_partition,detailed route (stopped),,,,,2142,,,uncommitted,SRAM pins 12 nm off the M4 tracks; origins now on a 2.16 um grid from the die origin
+016,2026-12-23,bohorok_tex,global route (trial),-2.5,-4.0,-1.9,0,,,,uncommitted,spine widened from 40.28 to 56.75 um; before: -617.5 ps after 23 overflow passes and GRT-0228 in the incremental repair
+017,2026-12-23,sampler_partition,GDS,30.8,0,1.5,0,0,4696,,uncommitted,extracted parasitics in the flow's own session; insertion 228.3 to 304.9 ps; ECO stage stopped at GRT-0116 on a false hold picture and is left out

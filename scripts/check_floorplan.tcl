@@ -114,6 +114,7 @@ dict for {name count} $expected {
   }
 }
 set halo [expr {int(1.08 * $dbu)}]
+set pin_halo [expr {int(4.32 * $dbu)}]
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -154,12 +155,13 @@ if {[$core xMax] - $east_edge > 0.2 * $dbu} {
 }
 
 # keep-outs
-# no row within the halo of a macro, and a soft blockage in front of each macro's pins
+# no row within 1.08 um above or below a macro or 4.32 um of its sides, and a soft blockage in
+# front of each macro's pins
 foreach inst $macros {
   set box [$inst getBBox]
   foreach row [$block getRows] {
     set row_box [$row getBBox]
-    if {[$row_box xMin] < [$box xMax] + $halo - 1 && [$box xMin] - $halo + 1 < [$row_box xMax] && [$row_box yMin] < [$box yMax] + $halo - 1 && [$box yMin] - $halo + 1 < [$row_box yMax]} {
+    if {[$row_box xMin] < [$box xMax] + $pin_halo - 1 && [$box xMin] - $pin_halo + 1 < [$row_box xMax] && [$row_box yMin] < [$box yMax] + $halo - 1 && [$box yMin] - $halo + 1 < [$row_box yMax]} {
       fail "row [$row getName] lies within the halo of [$inst getName]"
       break
     }
@@ -167,7 +169,7 @@ foreach inst $macros {
   set guarded 0
   foreach blockage [$block getBlockages] {
     set blockage_box [$blockage getBBox]
-    if {[$blockage isSoft] && [$blockage_box xMax] <= [$box xMin] && [$blockage_box xMax] >= [$box xMin] - 2 * $halo && [$blockage_box yMin] <= [$box yMin] && [$blockage_box yMax] >= [$box yMax]} {
+    if {[$blockage isSoft] && [$blockage_box xMax] <= [$box xMin] && [$blockage_box xMax] >= [$box xMin] - $pin_halo - $halo && [$blockage_box yMin] <= [$box yMin] && [$blockage_box yMax] >= [$box yMax]} {
       set guarded 1
     }
   }

@@ -11,7 +11,9 @@ for log in floorplan_partition pdn_partition scan_swap place; do
     continue
   fi
   # unmatched constraint objects, grid, placement and database problems
-  if grep -E '\[(WARNING|ERROR) (STA|PSM|PDN|DPL|ODB|PPL|MPL|RSZ|ORD|GPL|TAP)-[0-9]+\]' "$build/logs/$log.log"; then
+  # RSZ-0065 only says that the placement's 100 um wire limit is below the repair buffer's own
+  # optimum of 151 um, which is the setting's intent
+  if grep -E '\[(WARNING|ERROR) (STA|PSM|PDN|DPL|ODB|PPL|MPL|RSZ|ORD|GPL|TAP)-[0-9]+\]' "$build/logs/$log.log" | grep -v 'RSZ-0065'; then
     echo "FAIL: tool warnings in $log.log"
     status=1
   fi

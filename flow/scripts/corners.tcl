@@ -80,9 +80,9 @@ proc first_slack {file} {
 # timing summary of a stage, setup at SS and hold at SS and FF
 proc timing_summary {stage} {
   set reports $::reports
-  report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/${stage}_setup_slow.txt
-  report_checks -path_delay min -scenes slow -group_path_count 5 -digits 1 > $reports/${stage}_hold_slow.txt
-  report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/${stage}_hold_fast.txt
+  report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/${stage}_setup_slow.txt
+  report_checks -path_delay min -scenes slow -sort_by_slack -group_path_count 5 -digits 1 > $reports/${stage}_hold_slow.txt
+  report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 5 -digits 1 > $reports/${stage}_hold_fast.txt
   report_tns > $reports/${stage}_tns.txt
   puts "$stage: setup slack at SS [first_slack $reports/${stage}_setup_slow.txt], hold slack at SS [first_slack $reports/${stage}_hold_slow.txt], at FF [first_slack $reports/${stage}_hold_fast.txt], [exec cat $reports/${stage}_tns.txt]"
 }

@@ -216,9 +216,9 @@ report_clock_latency -scenes slow -digits 1 > $reports/cts_latency_slow.txt
 report_clock_latency -scenes fast -digits 1 > $reports/cts_latency_fast.txt
 report_clock_skew -setup -scenes slow -digits 1 > $reports/cts_skew_slow.txt
 report_clock_skew -hold -scenes fast -digits 1 > $reports/cts_skew_fast.txt
-report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/cts_setup_slow.txt
-report_checks -path_delay min -scenes slow -group_path_count 5 -digits 1 > $reports/cts_hold_slow.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/cts_hold_fast.txt
+report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/cts_setup_slow.txt
+report_checks -path_delay min -scenes slow -sort_by_slack -group_path_count 5 -digits 1 > $reports/cts_hold_slow.txt
+report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 5 -digits 1 > $reports/cts_hold_fast.txt
 report_worst_slack -max > $reports/cts_wns.txt
 report_worst_slack -min > $reports/cts_whs.txt
 report_tns > $reports/cts_tns.txt

@@ -1,8 +1,10 @@
 source $::env(PROJECT_DIR)/flow/scripts/corners.tcl
 
 # detailed route
+# the default rip-up order left the partition's bank 3 clock pin, whose access point lay on a
+# worker's edge in the third pass, without a path (DRT-0255), so another seed is given
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(BUILD_DIR)/maze.log \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -or_seed 3 -verbose 1
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }

@@ -2,7 +2,12 @@ source $::env(PROJECT_DIR)/flow/scripts/corners.tcl
 
 # parasitics of the routed design
 # the kit has one set of extraction rules, so both corners read the same parasitics
+# the timer sees extracted parasitics only once they are read back
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set parasitics $::env(BUILD_DIR)/eco_before.spef
+write_spef $parasitics
+read_spef -corner slow $parasitics
+read_spef -corner fast $parasitics
 timing_summary eco_before
 
 # cells and their places before the repair
@@ -60,5 +65,8 @@ check_placement -verbose
 global_connect
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $parasitics
+read_spef -corner slow $parasitics
+read_spef -corner fast $parasitics
 timing_summary eco_after
 write_db $::env(STAGE_OUT)

@@ -12,6 +12,9 @@ write_verilog -include_pwr_gnd $final_dir/6_final_pg.v
 # the kit has one set of extraction rules, so both corners read the same parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/6_final.spef
+# the timer sees extracted parasitics only once they are read back
+read_spef -corner slow $final_dir/6_final.spef
+read_spef -corner fast $final_dir/6_final.spef
 write_sdc -no_timestamp $final_dir/6_final.sdc
 
 # reports on extracted parasitics

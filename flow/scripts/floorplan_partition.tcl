@@ -127,25 +127,68 @@ if {[llength $tag_memory] != 1 || [llength $banks] != 4 || [llength $page_table]
   error "expected 1 tag, 4 bank and 1 page-table memory, found [llength $tag_memory], [llength $banks], [llength $page_table]"
 }
 
-# macro origins on a 2.16 um grid, which is both the row pitch and the M4 track pitch
+# macro origins on a 2.16 um grid from the die's origin, a multiple of both the row pitch and the
+# M4 track pitch, so that the SRAMs' pins lie on M4 tracks. a grid from the core's corner put every
+# pin 12 nm off its track, and the detailed router stalled at 2,100 spacing faults on M4.
 set grid 2.16
 proc snap {value} {
-  upvar grid grid margin margin
-  return [expr {$margin + $grid * round(($value - $margin) / $grid)}]
+  upvar grid grid
+  return [expr {$grid * round($value / $grid)}]
 }
 proc snap_site {value} {
   upvar site_width site_width margin margin
   return [expr {$margin + $site_width * floor(($value - $margin) / $site_width + 1e-6)}]
 }
+# a macro's pins are 24 nm squares on M4 at its west edge. where an M3 track crosses them, the
+# router chooses a via down to M3 inside the macro's obstruction and finds no path, and where an
+# edge of the 0.57 um routing grid crosses them, a worker cut there can leave a pin without a path.
+# each macro is moved west by whole sites until no M3 or M5 track and no grid edge crosses its pins.
+set routing_grid 0.57
+set tech [[ord::get_db] getTech]
+proc pin_clear {x master} {
+  upvar site_width site_width block block tech tech routing_grid routing_grid
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_width 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set pin_width [expr {max($pin_width, [$box xMax])}]
+      }
+    }
+  }
+  for {set step 0} {$step < 8} {incr step} {
+    set left [expr {round(($x - $step * $site_width) * $dbu)}]
+    set crossed 0
+    foreach layer {M3 M5} {
+      set grid [$block findTrackGrid [$tech findLayer $layer]]
+      lassign [$grid getGridPatternX 0] origin count pitch
+      set first [expr {$origin + $pitch * int(ceil(double($left - $origin) / $pitch))}]
+      if {$first <= $left + $pin_width} {
+        set crossed 1
+      }
+    }
+    set grid [expr {round($routing_grid * $dbu)}]
+    if {$grid * int(ceil(double($left) / $grid)) <= $left + $pin_width} {
+      set crossed 1
+    }
+    if {!$crossed} {
+      return [expr {double($left) / $dbu}]
+    }
+  }
+  error "no site within 8 of $x keeps the tracks off the pins of [$master getName]"
+}
+
 set east [expr {$margin + $core_width}]
 set bank_width 16.72
 set bank_height 42.0
 set channel 10.0
-set outer_x [snap_site [expr {$east - $bank_width}]]
-set inner_x [snap_site [expr {$outer_x - $channel - $bank_width}]]
+set bank_master [[lindex $banks 0] getMaster]
+set outer_x [pin_clear [snap_site [expr {$east - $bank_width}]] $bank_master]
+set inner_x [pin_clear [snap_site [expr {$outer_x - $channel - $bank_width}]] $bank_master]
 
 set tag_y [snap [expr {$margin + 4.0}]]
-place_macro -macro_name [$tag_memory getName] -location [list [snap_site [expr {$east - 6.08}]] $tag_y] -orientation R0 -exact
+place_macro -macro_name [$tag_memory getName] -location [list [pin_clear [snap_site [expr {$east - 6.08}]] [$tag_memory getMaster]] $tag_y] -orientation R0 -exact
 set bank_y [snap [expr {$tag_y + 11.2 + 4.0}]]
 set upper_y [snap [expr {$bank_y + $bank_height + 1.0}]]
 place_macro -macro_name [[lindex $banks 0] getName] -location [list $inner_x $bank_y] -orientation R0 -exact
@@ -156,16 +199,16 @@ set page_table_y [snap [expr {$margin + $core_height - 2.0 - 42.0}]]
 if {$page_table_y < $upper_y + $bank_height + 4.0} {
   error "page-table memory at $page_table_y overlaps the banks"
 }
-place_macro -macro_name [$page_table getName] -location [list [snap_site [expr {$east - 8.36}]] $page_table_y] -orientation R0 -exact
+place_macro -macro_name [$page_table getName] -location [list [pin_clear [snap_site [expr {$east - 8.36}]] [$page_table getMaster]] $page_table_y] -orientation R0 -exact
 foreach inst [concat $tag_memory $banks $page_table] {
   $inst setPlacementStatus FIRM
 }
 
 # keep-outs
-# rows stop 1.08 um above and below every macro, and 4.32 um short of its sides. every macro side
-# that faces rows carries its pins, and with 1.08 um there the router found no path from the cells
-# at the row ends to the inner banks' pins. in front of the pins a soft blockage keeps the placer
-# out of the room for five hold buffers an input pin, which repair may use later.
+# rows stop 1.08 um above and below every macro, and 4.32 um short of its sides, which carry the
+# pins, so that the 140 routes into a bank's edge fan out clear of the row ends. in front of the
+# pins a soft blockage keeps the placer out of the room for five hold buffers an input pin, which
+# repair may use later.
 set halo 1.08
 set pin_halo 4.32
 set hold_buffer [$db findMaster BUFx2_ASAP7_75t_L]

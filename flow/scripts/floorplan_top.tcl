@@ -15,7 +15,9 @@ set core_height [expr {2 * $partition_height + $gap}]
 # spine width
 # the widest of three needs: the foot's pins, half on M5 and half on M7 at two tracks a pin;
 # the spine's cells after scan and repair with its memory, at 54% over the full height; and
-# the memory with 10 um of logic either side
+# the memory with 20 um either side. beside the memory the spine carries the memory's pins, the
+# south partitions' pins and the buses to the north partitions, and with 10 um either side a
+# global route spent 23 passes on overflow and took nets beside the memory round the die
 set signal_ports 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -43,7 +45,7 @@ set scan_flop [$db findMaster SDFHx1_ASAP7_75t_L]
 set plain_flop [$db findMaster DFFHQNx1_ASAP7_75t_L]
 set scan_extra [expr {$flops * ([$scan_flop getWidth] * [$scan_flop getHeight] - [$plain_flop getWidth] * [$plain_flop getHeight]) / double($dbu * $dbu)}]
 set area_span [expr {(($cell_area + $scan_extra) * 1.14 + $macro_area) / 0.54 / $core_height}]
-set memory_span [expr {[[$db findMaster fakeram_256x128] getWidth] / double($dbu) + 20.0}]
+set memory_span [expr {[[$db findMaster fakeram_256x128] getWidth] / double($dbu) + 40.0}]
 set spine [expr {max($pin_span, $area_span, $memory_span)}]
 set spine [expr {0.054 * ceil($spine / 0.054)}]
 puts "outline: spine needs [format %.1f $pin_span] um for $signal_ports pins, [format %.1f $area_span] um for [format %.0f $cell_area] um2 of cells and [format %.0f $macro_area] um2 of memory, [format %.1f $memory_span] um for the memory"
@@ -62,6 +64,25 @@ set west_x $margin
 set east_x [expr {$margin + $partition_width + $spine}]
 set south_y $margin
 set north_y [expr {$margin + $partition_height + $gap}]
+
+# the partition's pins are 24 nm high on M4 and all stand alike against its M4 tracks, so each
+# partition is moved toward the channel by the least amount that puts its clk pin on one of the
+# top's M4 tracks. off the tracks, the router found no access point for cfg_flush, which lies
+# between two rails.
+set dbu [$block getDbUnitsPerMicron]
+set partition_master [[$block findInst u_part_se] getMaster]
+set pin_box [lindex [[lindex [[$partition_master findMTerm clk] getMPins] 0] getGeometry] 0]
+set pin_center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridPatternY 0] track_origin track_count track_pitch
+proc on_track {y direction} {
+  upvar dbu dbu pin_center pin_center track_origin track_origin track_pitch track_pitch
+  set center [expr {round($y * $dbu) + $pin_center}]
+  set move [expr {($direction * ($track_origin - $center)) % $track_pitch}]
+  return [expr {(round($y * $dbu) + $direction * $move) / double($dbu)}]
+}
+set south_y [on_track $south_y 1]
+set north_y [on_track $north_y -1]
+puts "partitions at y $south_y and $north_y um"
 foreach {name x y orientation} [list \
   u_part_sw $west_x $south_y MY \
   u_part_nw $west_x $north_y MY \
@@ -80,7 +101,36 @@ foreach inst [$block getInsts] {
   }
 }
 set memory_x [expr {$margin + 0.054 * round(($partition_width + $spine / 2.0 - 8.36) / 0.054)}]
-place_macro -macro_name [$memory getName] -location [list $memory_x [expr {$margin + 21.6}]] -orientation R0 -exact
+
+# its pins are 24 nm squares on M4 at the west edge, which the router cannot reach where an M3
+# track or an edge of the 0.57 um routing grid crosses them, so it moves west by whole sites until
+# no M3 or M5 track and no grid edge does
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+for {set step 0} {$step < 8} {incr step} {
+  set left [expr {round($memory_x * $dbu) - $step * 54}]
+  set crossed 0
+  foreach layer {M3 M5} {
+    lassign [[$block findTrackGrid [$tech findLayer $layer]] getGridPatternX 0] origin count pitch
+    if {$origin + $pitch * int(ceil(double($left - $origin) / $pitch)) <= $left + 24} {
+      set crossed 1
+    }
+  }
+  if {570 * int(ceil($left / 570.0)) <= $left + 24} {
+    set crossed 1
+  }
+  if {!$crossed} {
+    break
+  }
+}
+if {$crossed} {
+  error "no site near $memory_x keeps the tracks off the memory's pins"
+}
+set memory_x [expr {double($left) / $dbu}]
+puts "memory at x $memory_x um"
+# its origin is on a 2.16 um grid from the die's origin, so that its pins lie on M4 tracks
+set memory_y [expr {2.16 * ceil(($margin + 21.6) / 2.16)}]
+place_macro -macro_name [$memory getName] -location [list $memory_x $memory_y] -orientation R0 -exact
 $memory setPlacementStatus FIRM
 
 # pins
@@ -147,9 +197,7 @@ foreach inst [$block getInsts] {
 puts "unloaded buffers removed: $removed"
 
 # taps and end caps, in the spine and the channels
-# rows stop 4.32 um short of the sides of every macro, which face the pin edges, and 1.08 um above
-# and below, so that the router can reach dense pin edges from the row ends
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 4.32 -halo_width_y 1.08
+  -halo_width_x 1.08 -halo_width_y 1.08
 
 write_db $::env(STAGE_OUT)

@@ -5,21 +5,42 @@ source $::env(PROJECT_DIR)/flow/scripts/corners.tcl
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 pin_access
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# no edge of the routing grid may cross a memory pin
+# the detailed router's workers are cut on these edges, and one that crossed bank 3's clock pin
+# left it without a path (DRT-0255)
+set edges [[$block getGCellGrid] getGridX]
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    foreach edge $edges {
+      if {$edge >= [$box xMin] && $edge <= [$box xMax]} {
+        error "a routing grid edge at [expr {$edge / double($dbu)}] um crosses [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
 estimate_parasitics -global_routing
 timing_summary grt_before_repair
 
 # repair on global-route parasitics
-# each repair is followed by legalization and an incremental route of the nets it touched
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp -verbose
-# hold buffers stay out of SLVT, and 10 ps are kept for the block's hold in flat timing
-set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin 10 -verbose
-unset_dont_use *_ASAP7_75t_SL
-set_dont_use $base_dont_use
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
+# each repair is followed by legalization and an incremental route of the nets it touched. at the
+# top the incremental route stops with GRT-0228 (an edge usage of 65535 in the spine), so the top
+# keeps the repair of its tree stage and is repaired on the routed database instead.
+if {$design ne "bohorok_tex"} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -skip_last_gasp -verbose
+  # hold buffers stay out of SLVT, and 10 ps are kept for the block's hold in flat timing
+  set_dont_use *_ASAP7_75t_SL
+  repair_timing -hold -hold_margin 10 -verbose
+  unset_dont_use *_ASAP7_75t_SL
+  set_dont_use $base_dont_use
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
+}
 
 # antennas: the kit's technology LEF has no antenna rules, so this reports and repairs nothing
 check_antennas -report_file $reports/grt_antennas.log

@@ -227,8 +227,11 @@ if {$design eq "sampler_partition"} {
 }
 
 # electrical repair
+# every port that switches gets a buffer of its own, and long nets are split, since a partition's
+# scan output crossing the top to the south edge was left as one 350 um net with a 757 ps slew
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 100
 detailed_placement
 
 # setup repair

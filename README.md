@@ -7,11 +7,11 @@ depth texels from a texel cache and returns a 16-bit visibility. It is built in 
 (888.9 ps) as a top level, `bohorok_tex`, holding a spine and four copies of the hardened partition
 `sampler_partition`, with 25 SRAM macros.
 
-![placed partition](doc/images/sampler_partition_placed.png)
+![routed partition](doc/images/sampler_partition_routed.png)
 
-The placed partition of run 006 (86.78 by 171.45 um), made by `make pictures`: the pin edge faces
-the spine on the west, and the macro column stands on the east edge with the tag SRAM at the
-south, the four data banks as a 2 by 2 block with a logic channel, and the page-table SRAM at the
+The routed partition of run 017 (86.78 by 171.45 um), made by `make pictures`: the pin edge faces
+the spine on the west, and the macros stand against the east edge with the tag SRAM at the south,
+the four data banks as a 2 by 2 block around a channel without rows, and the page-table SRAM at the
 north.
 
 ## Targets and results
