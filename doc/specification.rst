@@ -1110,14 +1110,63 @@ insertion, so the port registers stand at the spine's foot. The register port
 has half its period (5 ns).
 
 A spine register at the foot reaches a north partition's ``lk_*`` pins, up to
-about 350 um away, in about 410 ps on buffered M7, within one cycle. The
-placement of the top in run 007, on the partition's abstract, met setup
-with 4.97 ps to spare. The partition's port budgets are derived from the top's
-routed paths, with hold margin at the boundary registers, and are written in
-the partition's own sign-off configuration. They are given after the first
-routed top. Until then that configuration gives every partition port 533.3 ps
-(60% of the period) outside the partition in ``func`` and 6 ns in ``shift``,
-with the BUFx4_ASAP7_75t_R driver and 10 fF load.
+about 350 um away, in about 410 ps on buffered M7, within one cycle.
+
+The partition's port budgets are derived from the top's paths through each
+group of partition pins by ``scripts/port_budgets.tcl``. An input's budget is
+the latest arrival at the partition pin over the four copies, and an output's
+is the time from the pin to the spine register that captures it, both counted
+from the mean clock arrival at the partition's port registers (the top's
+arrival at the partition's clock pin plus the partition's mean insertion of
+261.6 ps). The figures below come from the top's clock tree stage, with
+estimated wires, rounded up to 10 ps, and are the partition's constraints and
+the limits of its sign-off configuration in ``func``. In ``shift`` every
+partition port has 6 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - top's need
+     - budget outside the partition
+   * - ``lk_*``, ``ptw_rsp_*``, ``ptw_req_credit``
+     - input
+     - 401.2 ps
+     - 410 ps
+   * - ``lk_credit``, ``ptw_req_*``
+     - output
+     - 331.3 ps
+     - 340 ps
+   * - ``res_credit``, ``cfg_*``
+     - input
+     - 335.7 ps
+     - 340 ps
+   * - ``res_*``, ``evt_*``
+     - output
+     - 580.9 ps
+     - 590 ps
+   * - ``rst_n``
+     - input
+     - 233.9 ps
+     - 240 ps
+   * - ``fill_*``, ``miss_credit``
+     - input
+     - 341.0 ps
+     - 350 ps
+   * - ``miss_*``
+     - output
+     - 468.0 ps
+     - 470 ps
+   * - ``scan_*``
+     - both
+     - none (no function in ``func``)
+     - 533.3 ps
+
+Every port is registered inside the partition behind a port buffer, so the
+590 ps outside ``res_*`` still leaves 888.9 - 590 - 27 = 272 ps for the
+register's clock-to-output and its buffer. Each budget's minimum is 0 ps,
+with the BUFx4_ASAP7_75t_R driver and a 10 fF load.
 
 Power
 =====
@@ -1157,6 +1206,28 @@ Figures
 
 Utilization, skew, insertion delay, SLVT share, hold-buffer area, the
 outline and the pin order are measured by the project's own scripts.
+
+RTL freeze
+==========
+
+The RTL is frozen as it stands in ``rtl/`` since commit e90397e. From freeze
+on, the top's pin order, written out in the pin order document, is held, and
+a later RTL change needs a reason from a report, a review or a failing test.
+The outlines at 54% partition utilization (cells and macros over the core)
+are recorded with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+   * - ``sampler_partition``
+     - 86.78 x 171.45
+     - 84.62 x 169.29
+   * - ``bohorok_tex``
+     - 232.47 x 353.16, with a 56.75 um spine
+     - 230.31 x 351.00
 
 Protocol models
 ===============

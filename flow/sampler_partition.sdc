@@ -49,38 +49,42 @@ if {![info exists ::env(TIMING_VIEW)]} {
 set_load 10 [all_outputs]
 
 # port budgets
-# these are first estimates at 60% of the period for every interface, because every port but clk
-# and scan is registered at the boundary. they are replaced by budgets derived from the top's placed paths.
-# they count from the mean clock arrival at this partition's port registers. at the top the spine
-# registers that face a partition must be clocked at that same arrival, so any difference between the
-# two arrivals comes straight off these budgets (early spine registers cost hold, late ones setup).
+# they count from the mean clock arrival at this partition's port registers, outside the partition,
+# and come from the top's paths through each group of pins (scripts/port_budgets.tcl on the top's
+# clock tree, rounded up to 10 ps). at the top the spine registers that face a partition are
+# clocked at that same arrival, so any difference between the two arrivals comes straight off
+# these budgets. in shift every port has 6 ns.
 set outside [at_mean_arrival clk]
-set budget [expr {0.6 * $period}]
+if {$mode eq "func"} {
+  set budgets {north_in 410 north_out 340 middle_in 340 middle_out 590 reset 240 south_in 350 south_out 470 scan 533.3}
+} else {
+  set budgets {north_in 6000 north_out 6000 middle_in 6000 middle_out 6000 reset 6000 south_in 6000 south_out 6000 scan 6000}
+}
 
 # lookup and page-table walk (north end)
-set_input_delay {*}$outside -max $budget [get_ports {lk_valid lk_data[*] ptw_req_credit ptw_rsp_valid ptw_rsp_data[*]}]
+set_input_delay {*}$outside -max [dict get $budgets north_in] [get_ports {lk_valid lk_data[*] ptw_req_credit ptw_rsp_valid ptw_rsp_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {lk_valid lk_data[*] ptw_req_credit ptw_rsp_valid ptw_rsp_data[*]}]
-set_output_delay {*}$outside -max $budget [get_ports {lk_credit ptw_req_valid ptw_req_vpn[*]}]
+set_output_delay {*}$outside -max [dict get $budgets north_out] [get_ports {lk_credit ptw_req_valid ptw_req_vpn[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {lk_credit ptw_req_valid ptw_req_vpn[*]}]
 
 # result, configuration and events (mid-height)
-set_input_delay {*}$outside -max $budget [get_ports {res_credit cfg_map_log2[*] cfg_flush}]
+set_input_delay {*}$outside -max [dict get $budgets middle_in] [get_ports {res_credit cfg_map_log2[*] cfg_flush}]
 set_input_delay {*}$outside -min 0 [get_ports {res_credit cfg_map_log2[*] cfg_flush}]
-set_output_delay {*}$outside -max $budget [get_ports {res_valid res_data[*] evt_*}]
+set_output_delay {*}$outside -max [dict get $budgets middle_out] [get_ports {res_valid res_data[*] evt_*}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data[*] evt_*}]
 
 # reset from the spine's reset registers
-set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -max [dict get $budgets reset] [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # fill and line miss (south end)
-set_input_delay {*}$outside -max $budget [get_ports {fill_valid fill_id[*] fill_beat[*] fill_data[*] miss_credit}]
+set_input_delay {*}$outside -max [dict get $budgets south_in] [get_ports {fill_valid fill_id[*] fill_beat[*] fill_data[*] miss_credit}]
 set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_id[*] fill_beat[*] fill_data[*] miss_credit}]
-set_output_delay {*}$outside -max $budget [get_ports {miss_valid miss_data[*]}]
+set_output_delay {*}$outside -max [dict get $budgets south_out] [get_ports {miss_valid miss_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {miss_valid miss_data[*]}]
 
-# scan
-set_input_delay {*}$outside -max $budget [get_ports {scan_en scan_in[*]}]
+# scan, 60% of the period in func, where the chains carry no function
+set_input_delay {*}$outside -max [dict get $budgets scan] [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [dict get $budgets scan] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

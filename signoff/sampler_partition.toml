@@ -39,10 +39,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
-# first port budgets: every partition port is registered inside, and the budgets give the
-# spine 60% of the period; they are replaced by figures derived from the top's placed paths
+# port budgets, derived from the top's paths through each group of pins (scripts/port_budgets.tcl on
+# the top's clock tree, rounded up to 10 ps); "*" carries the loosest, and each group tightens it
 [[timing.port]]
 name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.24]
+output_ns = [0.0, 0.34]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["lk_*", "ptw_*"]
+modes = ["func"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.34]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["res_*", "cfg_*", "evt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.59]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["fill_*", "miss_*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.5333]
 output_ns = [0.0, 0.5333]

@@ -65,13 +65,19 @@ sign-off: only its `SIGNOFF PASS` counts as signed off. `rumur` (Debian package)
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (`make ci`) | the test command: the unit benches, lock, design, bench and mutants at both levels, the partition through global placement with its failure checks, `signoff --early` at both levels, and the floorplan check |
-| `make place-partition` | partition: synthesis, floorplan, power grid, scan swap, placement |
-| `make cts-partition` | partition: clock tree and repair after it |
-| `make abstract-partition` | partition: LEF and one Liberty view per corner for the top |
-| `make place-top` | top: the same stages on the partition's abstract |
+| `bash .ci/run` (`make ci`) | the test command: the unit benches, lock, design, bench, coverage and mutants at both levels, the partition through global placement with its failure checks, `signoff --early` at both levels, and the floorplan check |
+| `make signoff` | both levels from the netlists to GDS and the hand-off views, `signoff run` at each level, then the scan shift and four-state simulations, flat timing and the target checks; it takes hours and runs outside CI |
+| `make gds-partition`, `make abstract-partition` | partition: synthesis, floorplan, grid, scan swap, placement, clock tree, global and detailed route, final database with SPEF and netlists, GDS, and the LEF with one Liberty view per corner |
+| `make gds-top`, `make abstract-top` | top: the same stages on the partition's views, with the partition's GDS merged in |
+| `make eco-partition`, `make eco-top` | repair of the last violations on the routed database, a stage of its own |
+| `make views` | every level's GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views` |
+| `make scan-sim` | shifts a random pattern through every scan chain of both levels' final netlists |
+| `make fourstate-sim` | four-state Icarus run of both synthesized netlists: no control output unknown after reset |
+| `make flat-timing` | both final netlists linked, each copy's SPEF read at its instance, setup and hold in both modes |
+| `make check-targets` | utilization, aspect, channels, pin edges and order, SLVT share, hold-buffer area and the summed IR drop |
+| `make pin-order` | writes the top's pin order into `doc/pin_order.rst` from the placed top |
 | `make unit-tests` | the unit benches of tests/units |
-| `make pictures` | the layout picture above |
+| `make pictures` | the layout pictures in `doc/images` |
 | `make model` | the two Murphi models (outside CI, under five minutes each) |
 
 `build/` holds every result and is rebuilt from the committed files; a stage reruns when the
