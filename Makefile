@@ -213,10 +213,13 @@ $(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_2_route.odb
 final-top: $(TOP)/6_final.odb
 
 # the partition's layout is merged in as a block
+# the list given here replaces the platform's, which also names the RVT and SLVT cells' views
+TOP_GDS_LEFS := $(foreach vt,R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(abspath $(PARTITION))/sampler_partition.lef
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION)/6_final.gds
 	mkdir -p $(call orfs_results,bohorok_tex)
 	cp $(TOP)/6_final.def $(call orfs_results,bohorok_tex)/6_final.def
-	$(call orfs,bohorok_tex) 'ADDITIONAL_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(abspath $(PARTITION))/sampler_partition.lef' \
+	$(call orfs,bohorok_tex) 'ADDITIONAL_LEFS=$(TOP_GDS_LEFS)' \
 	  'ADDITIONAL_GDS=$(abspath $(PARTITION))/6_final.gds' do-gds > $(TOP)/logs/gds.log 2>&1 || { tail -n 30 $(TOP)/logs/gds.log; exit 1; }
 	cp $(call orfs_results,bohorok_tex)/6_final.gds $@
 gds-top: $(TOP)/6_final.gds

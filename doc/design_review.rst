@@ -180,9 +180,10 @@ Findings from a second reading
      - None needed in the design. The IR check loads each hardened partition
        with the power of its own run by default, so the top's drop includes
        the four partitions. This is confirmed at the first routed top.
-     - IR check of the first routed top, with the partitions' power in its
-       power report; not covered yet
-     - To be confirmed at the first routed top.
+     - IR check of the routed top (run 019), whose power counts each
+       partition with the 35.77 mW of its own run
+     - Confirmed, and the top misses: 4.85% on VDD and 4.28% on VSS against
+       2%, with the worst drop at the partitions' pins. Open.
    * - S2
      - Port budgets count from the mean clock arrival at the port registers,
        not from the ``clk`` pin. A neighbour whose registers are clocked
@@ -194,10 +195,11 @@ Findings from a second reading
        deliver ``clk`` to the neighbours' registers at the same latency as
        the unit's port registers, or budget the difference (Bohorok-TEX
        interfaces, section Port timing).
-     - timing of the routed top, port skew at the port registers; not
-       covered yet
-     - In the constraints and the interface. The latency figure is given
-       after the first routed top.
+     - timing of the routed top (run 019), port skew at the port
+       registers, and flat timing
+     - In the constraints and the interface. On flat timing the spine's
+       registers are clocked at a mean of 500.4 ps and the partitions' at
+       448.1 to 474.2 ps. Open on the 100 ps skew limit.
    * - S3
      - Fill credits pulsed right after reset are lost if the fabric leaves
        reset later than the unit. The fabric then never sends a fill beat,

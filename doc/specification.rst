@@ -1013,7 +1013,12 @@ x = 42.066 um (inner banks), 68.850 um (outer banks), 79.326 um (tag SRAM) and
 Top
 ---
 
-The top is derived from the partition's outline and the spine's width.
+The top is derived from the partition's outline and the spine's width. The
+picture shows the routed top of run 019, with the partitions drawn as their
+abstracts.
+
+.. image:: images/bohorok_tex_routed.png
+   :width: 360
 
 The spine is the widest of three needs. Its 597 pins, half on M5 and half on
 M7 at two M7 tracks (0.128 um) a pin, take 299 x 0.128 + 2 = 40.3 um. Its

@@ -16,3 +16,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 015,2026-12-23,sampler_partition,detailed route (stopped),,,,,2142,,,uncommitted,SRAM pins 12 nm off the M4 tracks; origins now on a 2.16 um grid from the die origin
 016,2026-12-23,bohorok_tex,global route (trial),-2.5,-4.0,-1.9,0,,,,uncommitted,spine widened from 40.28 to 56.75 um; before: -617.5 ps after 23 overflow passes and GRT-0228 in the incremental repair
 017,2026-12-23,sampler_partition,GDS,30.8,0,1.5,0,0,4696,,uncommitted,extracted parasitics in the flow's own session; insertion 228.3 to 304.9 ps; ECO stage stopped at GRT-0116 on a false hold picture and is left out
+018,2026-12-23,sampler_partition,sign-off,-15.2,-30.2,1.5,0,0,4644,32326,uncommitted,whole signoff run: every check passes but output_setup against the derived res_* budget (590 ps); IR 0.49%; power 35.8 mW
+019,2026-12-23,bohorok_tex,GDS and sign-off,-3.6,-4.9,-1.7,0,0,3319,22299,uncommitted,flat: setup -9.5 hold -21.6 SS / -11.9 FF insertion 530.4 skew 115.5; IR 4.85% VDD; first GDS streamed without RVT and SLVT cell views

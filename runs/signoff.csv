@@ -9,7 +9,7 @@ sampler_partition,exceptions,2
 sampler_partition,hold_slack_ns,0.001535
 sampler_partition,period_ns,0.8889
 sampler_partition,power_mw,35.7685
-sampler_partition,setup_slack_ns,0.03077
+sampler_partition,setup_slack_ns,-0.015183
 sampler_partition,synth_cells,25242
 sampler_partition,timed_endpoints,23748
 sampler_partition,wire_length_um,220378

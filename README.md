@@ -16,51 +16,57 @@ north.
 
 ## Targets and results
 
-Figures name the run that produced them (`runs/`, table `runs/runs.csv`). The design is not signed
-off: no level has a clock tree or routing yet, and `signoff` has judged only the checks listed.
+Figures name the run that produced them (`runs/`, table `runs/runs.csv`, sign-off figures in
+`runs/signoff.csv`). **The design is not signed off**: `signoff run` passes every check of the
+partition but one port budget, and leaves the top open on the items listed in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups a cycle (`FIGURE lookups_per_cycle`) | at least 0.99 | 0.992 | bench `test=workload`, e90397e (run 005) |
-| hit latency (`FIGURE hit_latency_cycles`) | at most 22 cycles | 19 | bench `test=latency`, e90397e |
-| partition cells | about 25,000 (`REGROUP_DEPTH` 8 to 24) | 25,248 at depth 15 | run 005 |
-| spine cells | about 14,000 | 15,590 after synthesis, 16,625 placed | run 007 |
-| partition outline at 54% (cells and macros over the core), 1:2 | about 80 x 160 um | 86.78 x 171.45 um (derived, see the specification) | run 006 |
-| top outline | about 216 x 328 um | 216.0 x 353.16 um | run 007 |
-| partition placed setup slack at SS, OCV, uncertainty | no worse than -44 ps | +71.1 ps | run 006 |
-| top placed setup slack at SS | no worse than -44 ps | +4.97 ps | run 007 |
-| SLVT share | at most 32% | 27.5% partition, 27.6% top | runs 006, 007 |
-| channels between partitions | at most 12 um | 8.1 um | run 007 |
-| partition clock insertion from its pin at SS | at most 330 ps | 237.5 to 287.2 ps (estimated wires) | run 008 |
-| partition hold buffers | under 10% of cell area | 7.0% | run 008 |
-| insertion and skew across both levels, IR drop | 595 ps, 100 ps, 3% | not measured (no top clock tree, no routing) | |
+| sustained lookups a cycle (`lookups_per_cycle`) | at least 0.99 | 0.992 | bench `test=workload` (run 018) |
+| hit latency (`hit_latency_cycles`) | at most 22 cycles | 19 | bench `test=latency` (run 018) |
+| partition setup at SS, OCV, uncertainty, extracted | 0 ps | -15.2 ps on 2 `res_data` outputs against the derived 590 ps budget; +30.8 ps elsewhere | run 018 |
+| partition hold at SS and FF | 0 ps | +16.0 ps, +1.5 ps | run 018 |
+| top setup / hold at FF (sign-off, partitions by their views) | 0 ps | -3.6 ps (2 endpoints) / -1.7 ps (4 endpoints) | run 019 |
+| flat setup / hold across both levels | 0 ps | -9.5 ps (register port) / -21.6 ps at SS, -11.9 ps at FF (`l2_fill_data` port registers) | run 019, `make flat-timing` |
+| insertion delay to any flop or SRAM clock pin, flat | at most 595 ps | 530.4 ps | run 019, `make flat-timing` |
+| clock skew across both levels, flat | at most 100 ps | 115.5 ps (spine mean 500.4 ps, partitions' 448.1 to 474.2 ps) | run 019, `make flat-timing` |
+| partition clock latency budget (from its pin) | all four copies | 228.3 to 304.9 ps, mean 261.6 ps | run 017 |
+| static IR drop, both levels added | at most 3% | partition 0.49% + top 4.85% (VDD) | runs 018, 019 |
+| partition utilization (cells, taps, macros over the core), 1:2 | 54% | 55.3%, 86.78 x 171.45 um | run 017, `make check-targets` |
+| channels between partitions | at most 12 um | 8.07 um | run 019 |
+| SLVT share | at most 32% | 21.7% partition, 20.8% top | `make check-targets` |
+| hold buffers | under 10% of cell area | 7.95% partition, 6.75% top | `make check-targets` |
+| pin edges and written pin order | every pin on the spine side; the order in `doc/pin_order.rst` | 521 of 521 partition pins on the spine edge; 597 top pins at the foot in the written order | `make check-targets` |
+| scan shift through every chain | every chain | 4 partition chains of 1,417 flops, 9 top chains (8 of 3,258, 1 of 90) pass | `make scan-sim` |
+| no control output unknown after reset (four-state) | none | none at either level | `make fourstate-sim` |
 | mutants caught (top draw / partition draw) | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 / 26 of 30 and 18 of 20 | `signoff --only mutants` |
-| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; mutants pass at both levels; the rest not run | `make ci` |
 
-Slack figures are at placement with estimated parasitics and ideal clocks, and the SRAM timing
-rests on typical-only views with a 10% derate, so they are estimates.
+SRAM timing rests on typical-only views with a 10% derate, and SRAM power on the stated figures, so
+those figures are estimates. The partition's port budgets come from the top's clock tree stage with
+estimated wires.
 
 ## Open items
 
-- The partition has a first clock tree (run 008, estimated parasitics); the top's tree, routing,
-  GDS, the hand-off views and the whole `signoff run` at both levels are not done; flat timing, the scan shift simulation, the four-state simulation and the target scripts
-  for insertion, skew, IR drop and hold-buffer area are not written yet.
-- Coverage is not run yet (`signoff/pending`). Mutants pass at both levels, but some survive:
-  three change only the order in which the regroup buffer issues stored taps on different pages,
-  which the specification leaves free; one needs a fill word held in its bank queue longer than
-  any stream of the bench makes; two act only in the few cycles between a fill's completion and
-  the first hit on the filled way (LRU and fresh-way bits); one (the page-table request credit
-  held at 1) cannot change an output, since only one page-table miss is outstanding.
-- The outlines came out larger than the plan's (86.78 x 171.45 um against about 80 x 160 um for the
-  partition, 216.0 x 353.16 um for the top) because the partition has 5,668 flops; the spine is
-  40.28 um wide, set by its 597 pins on M5 and M7, against the plan's 56 um.
-- The margin on `lookups_per_cycle` is small (0.992 against 0.99).
+- Top IR drop: 4.85% on VDD and 4.28% on VSS against 2%, with the partitions' current fed from the
+  M9 pins through the M8 and M9 straps (21.6 um pitch) and stacks down to the partitions' M5 pins.
+  The grid needs a denser M8 and M9 mesh over the partitions.
+- Clock skew across both levels is 115.5 ps: the spine's registers sit at a mean of 500.4 ps and the
+  partitions' at 448.1 to 474.2 ps, because the top's tree balances the spine against the
+  partitions' clock-tree paths as written in their views.
+- Small setup and hold misses at the top and in flat timing, a slew miss in the result collector,
+  and the `res_data` budget miss of the partition (see `signoff/pending`). The ECO stage stops at its
+  incremental global route on both levels and is left out of the chain.
+- Flat timing counts the top's port budgets from the mean over both levels' registers, which lies
+  35 ps before the spine's own, so its input hold figures are 15 to 20 ps worse than sign-off's.
+- Mutants survive in four places: the regroup buffer's issue order
+  among pages (left free by the specification), a fill word held long in a bank queue, the LRU and
+  fresh bits between a fill's completion and its first hit, and the page-table request credit.
 
 ## Using the repository
 
-Tools needed on the machine: OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
-Yosys with `read_slang`, Verilator 5, and the sign-off command `signoff`, which is the project's
-sign-off: only its `SIGNOFF PASS` counts as signed off. `rumur` (Debian package) is needed for
+Tools needed on the machine: OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD
+and `sta`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3, and the sign-off
+command `signoff`, which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off. `rumur` (Debian package) is needed for
 `make model` only.
 
 | command | what it does |
