@@ -54,6 +54,14 @@ The first run's other results, before it was stopped in its DRC step:
    OPEN  equiv        fail macros: 8 of 1847 macro inputs differ from the synthesised netlist: u_part_sw/scan_in[0] ...
    PASS  bench, gatesim, coverage, mutants, crossings, routing, grid, placement, power, clocks
 
-Still open: the top's IR drop (the partitions' current through a 21.6 um M8 and M9 mesh), the
+The repeated run found the top's DRC open on the grid's via stacks from M5 to M8:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 5 items passed, 1023 s
+           fail rule/M6.W.2: 300 of 'Max. vertical width of M6 : 640nm' at (98.58, 71.28) in bohorok_tex ...
+           fail rule/V6.S.1-2-3: 19127 of 'Min. spacing between V6 : 45nm' at (104.14, 73.81) in bohorok_tex ...
+
+Still open: the top's DRC in the grid's via arrays (``add_pdn_connect -cut_pitch``), its IR drop (the partitions' current through a 21.6 um M8 and M9 mesh), the
 skew across levels (the spine's registers 26 to 52 ps later than the partitions' on average),
 the small setup, hold and slew misses, and the ECO stage.

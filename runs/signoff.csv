@@ -1,4 +1,19 @@
 name,figure,value
+bohorok_tex,bench_hit_latency_cycles,19
+bohorok_tex,bench_lookups_per_cycle,0.992
+bohorok_tex,cell_area_um2,3318.79
+bohorok_tex,core_area_um2,80838.8
+bohorok_tex,die_area_um2,82099.1
+bohorok_tex,excepted_endpoints,1760
+bohorok_tex,exceptions,8
+bohorok_tex,hold_slack_ns,-0.001732
+bohorok_tex,max_delays_ns,10.8889
+bohorok_tex,period_ns,0.8889
+bohorok_tex,power_mw,155.308
+bohorok_tex,setup_slack_ns,-0.003609
+bohorok_tex,synth_cells,15585
+bohorok_tex,timed_endpoints,17898
+bohorok_tex,wire_length_um,345682
 sampler_partition,bench_hit_latency_cycles,19
 sampler_partition,bench_lookups_per_cycle,0.992
 sampler_partition,cell_area_um2,4643.76

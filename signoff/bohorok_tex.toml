@@ -42,9 +42,9 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_part_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis, and each core chain runs through a spine segment before it enters a partition"
+reason = "scan flops are swapped in and stitched after synthesis"
 
 # raw resets feed only their own synchronizers
 [[crossing]]

@@ -18,7 +18,10 @@ north.
 
 Figures name the run that produced them (`runs/`, table `runs/runs.csv`, sign-off figures in
 `runs/signoff.csv`). **The design is not signed off**: `signoff run` passes every check of the
-partition but one port budget, and leaves the top open on the items listed in `signoff/pending`.
+partition but one port budget, and leaves the top open on its IR drop, DRC in the grid's via
+stacks, small setup, hold and slew misses, and the scan rewiring of eight partition pins, all listed
+with figures in `signoff/pending`. Both levels pass LVS, gate-level simulation, coverage and
+mutants.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,6 +40,7 @@ partition but one port budget, and leaves the top open on the items listed in `s
 | SLVT share | at most 32% | 21.7% partition, 20.8% top | `make check-targets` |
 | hold buffers | under 10% of cell area | 7.95% partition, 6.75% top | `make check-targets` |
 | pin edges and written pin order | every pin on the spine side; the order in `doc/pin_order.rst` | 521 of 521 partition pins on the spine edge; 597 top pins at the foot in the written order | `make check-targets` |
+| DRC and LVS | no marker outside the stock rules; clean LVS | partition clean; top LVS clean, DRC 19,127 V6 spacing and 300 M6 width markers in the grid's via stacks | runs 018, 019 |
 | scan shift through every chain | every chain | 4 partition chains of 1,417 flops, 9 top chains (8 of 3,258, 1 of 90) pass | `make scan-sim` |
 | no control output unknown after reset (four-state) | none | none at either level | `make fourstate-sim` |
 | mutants caught (top draw / partition draw) | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 / 26 of 30 and 18 of 20 | `signoff --only mutants` |
@@ -53,6 +57,8 @@ estimated wires.
 - Clock skew across both levels is 115.5 ps: the spine's registers sit at a mean of 500.4 ps and the
   partitions' at 448.1 to 474.2 ps, because the top's tree balances the spine against the
   partitions' clock-tree paths as written in their views.
+- Top DRC: 19,127 V6 spacing markers and 300 M6 width markers in the grid's via stacks from M5 to
+  M8, which need `add_pdn_connect -cut_pitch` in the top's grid script.
 - Small setup and hold misses at the top and in flat timing, a slew miss in the result collector,
   and the `res_data` budget miss of the partition (see `signoff/pending`). The ECO stage stops at its
   incremental global route on both levels and is left out of the chain.
