@@ -62,6 +62,13 @@ The repeated run found the top's DRC open on the grid's via stacks from M5 to M8
            fail rule/M6.W.2: 300 of 'Max. vertical width of M6 : 640nm' at (98.58, 71.28) in bohorok_tex ...
            fail rule/V6.S.1-2-3: 19127 of 'Min. spacing between V6 : 45nm' at (104.14, 73.81) in bohorok_tex ...
 
+In that repeated run the power, IR and levels items stopped with ``macro.report: there is no file
+build/signoff/sampler_partition/report.json``, because the partition's own run was being repeated
+at the same time and had emptied its folder. The three were run again alone
+(``--only power,ir,levels``, ``build/signoff/bohorok_tex_power``): power passes at 155.3 mW, IR
+is open at 4.85% on VDD and 4.28% on VSS, and levels is open on the partition's OPEN run. With
+these figures ``make check-targets`` misses only the summed IR drop (0.49% + 4.85% = 5.34%).
+
 Still open: the top's DRC in the grid's via arrays (``add_pdn_connect -cut_pitch``), its IR drop (the partitions' current through a 21.6 um M8 and M9 mesh), the
 skew across levels (the spine's registers 26 to 52 ps later than the partitions' on average),
 the small setup, hold and slew misses, and the ECO stage.

@@ -312,6 +312,10 @@ proc ir_figures {file} {
   }
   set drops {}
   dict for {key value} $figures {
+    # a check's own figures carry the number under value
+    if {[llength $value] > 1 && [dict exists $value value]} {
+      set value [dict get $value value]
+    }
     if {$key eq "ir_drop_pct"} {
       dict set drops * $value
     } elseif {[regexp {^ir_drop_(.+)_pct$} $key -> supply]} {

@@ -34,7 +34,7 @@ mutants.
 | insertion delay to any flop or SRAM clock pin, flat | at most 595 ps | 530.4 ps | run 019, `make flat-timing` |
 | clock skew across both levels, flat | at most 100 ps | 115.5 ps (spine mean 500.4 ps, partitions' 448.1 to 474.2 ps) | run 019, `make flat-timing` |
 | partition clock latency budget (from its pin) | all four copies | 228.3 to 304.9 ps, mean 261.6 ps | run 017 |
-| static IR drop, both levels added | at most 3% | partition 0.49% + top 4.85% (VDD) | runs 018, 019 |
+| static IR drop, both levels added | at most 3% | partition 0.49% + top 4.85% (VDD) = 5.34% | runs 018, 019, `make check-targets` |
 | partition utilization (cells, taps, macros over the core), 1:2 | 54% | 55.3%, 86.78 x 171.45 um | run 017, `make check-targets` |
 | channels between partitions | at most 12 um | 8.07 um | run 019 |
 | SLVT share | at most 32% | 21.7% partition, 20.8% top | `make check-targets` |
