@@ -42,9 +42,11 @@ module regroup_harness #(
     .replay_tap(replay_tap),
     .replay_miss_reg(replay_miss_reg),
     .fill_done_valid(fill_done_valid),
-    .fill_done_miss_reg(fill_done_miss_reg),
-    .empty(empty)
+    .fill_done_miss_reg(fill_done_miss_reg)
   );
+
+  // drain state, read from the buffer's own registers
+  assign empty = (dut.entry_count == '0) && !dut.issue_valid && !dut.skid_valid && (dut.in_flight == '0) && !dut.returned_valid;
 
   longint cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;

@@ -57,11 +57,15 @@ module texel_cache_tb;
     .fill_data(fill_data),
     .sweep_start(sweep_start),
     .sweep_busy(sweep_busy),
-    .idle(idle),
     .evt_texel_hit(evt_texel_hit),
     .evt_line_miss(evt_line_miss),
     .evt_miss_merge(evt_miss_merge)
   );
+
+  // drain state, read from the cache's own registers
+  assign idle = (dut.miss_busy == '0) && !dut.read_valid && !dut.compare_valid && !dut.bank_valid && !dut.select_valid
+                && !dut.texel_valid && !dut.replay_valid && !dut.fill_done_valid && !dut.miss_valid
+                && (dut.tag_port == dut.TAG_PORT_TAPS) && (dut.queue_head_valid == '0) && !dut.sweeping;
 
   // texel contents of memory
   function automatic logic [31:0] texel_value(input logic [26:0] line, input logic [2:0] x, input logic [1:0] y);

@@ -57,9 +57,11 @@ module texel_path_harness #(
     .replay_tap(replay_tap),
     .replay_miss_reg(replay_miss_reg),
     .fill_done_valid(fill_done_valid),
-    .fill_done_miss_reg(fill_done_miss_reg),
-    .empty(empty)
+    .fill_done_miss_reg(fill_done_miss_reg)
   );
+
+  // drain state, read from the buffer's own registers
+  assign empty = (u_regroup.entry_count == '0) && !u_regroup.issue_valid && !u_regroup.skid_valid && (u_regroup.in_flight == '0) && !u_regroup.returned_valid;
 
   texel_cache u_cache (
     .clk(clk),
@@ -85,11 +87,15 @@ module texel_path_harness #(
     .fill_data(fill_data),
     .sweep_start(sweep_start),
     .sweep_busy(sweep_busy),
-    .idle(idle),
     .evt_texel_hit(evt_texel_hit),
     .evt_line_miss(evt_line_miss),
     .evt_miss_merge(evt_miss_merge)
   );
+
+  // drain state, read from the cache's own registers
+  assign idle = (u_cache.miss_busy == '0) && !u_cache.read_valid && !u_cache.compare_valid && !u_cache.bank_valid && !u_cache.select_valid
+                && !u_cache.texel_valid && !u_cache.replay_valid && !u_cache.fill_done_valid && !u_cache.miss_valid
+                && (u_cache.tag_port == u_cache.TAG_PORT_TAPS) && (u_cache.queue_head_valid == '0) && !u_cache.sweeping;
 
   longint cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
