@@ -1117,51 +1117,54 @@ has half its period (5 ns).
 A spine register at the foot reaches a north partition's ``lk_*`` pins, up to
 about 350 um away, in about 410 ps on buffered M7, within one cycle.
 
-The partition's port budgets are derived from the top's paths through each
-group of partition pins by ``scripts/port_budgets.tcl``. An input's budget is
-the latest arrival at the partition pin over the four copies, and an output's
-is the time from the pin to the spine register that captures it, both counted
-from the mean clock arrival at the partition's port registers (the top's
-arrival at the partition's clock pin plus the partition's mean insertion of
-261.6 ps). The figures below come from the top's clock tree stage, with
-estimated wires, rounded up to 10 ps, and are the partition's constraints and
-the limits of its sign-off configuration in ``func``. In ``shift`` every
-partition port has 6 ns.
+The partition's port budgets are derived from the routed top with both levels
+linked flat and each copy's extracted parasitics, by
+``scripts/port_budgets.tcl`` (run 021, on the routed top of run 019). Each
+partition pin is timed at the leaf pin just inside it. An input's need is its
+latest arrival after the clock of the spine register that launches it, and an
+output's is the time from the pin to the spine register that captures it, less
+the setup uncertainty that the partition's own check takes. Both therefore
+hold when the top clocks its facing registers at the partition's mean arrival,
+whatever the two trees' offset in a given run. The budget is the larger of the
+need plus 20 ps, rounded up to 10 ps, and the budget the partition was first
+closed against. The budgets are the partition's constraints and the limits of
+its sign-off configuration in ``func``, and stay fixed through closure. In
+``shift`` every partition port has 6 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - pins
      - direction
-     - top's need
+     - flat need (run 021)
      - budget outside the partition
    * - ``lk_*``, ``ptw_rsp_*``, ``ptw_req_credit``
      - input
-     - 401.2 ps
-     - 410 ps
+     - 407.3 ps
+     - 430 ps
    * - ``lk_credit``, ``ptw_req_*``
      - output
-     - 331.3 ps
+     - 239.0 ps
      - 340 ps
    * - ``res_credit``, ``cfg_*``
      - input
-     - 335.7 ps
+     - 319.5 ps
      - 340 ps
    * - ``res_*``, ``evt_*``
      - output
-     - 580.9 ps
+     - 463.1 ps
      - 590 ps
    * - ``rst_n``
      - input
-     - 233.9 ps
-     - 240 ps
+     - 238.8 ps
+     - 260 ps
    * - ``fill_*``, ``miss_credit``
      - input
-     - 341.0 ps
-     - 350 ps
+     - 357.2 ps
+     - 380 ps
    * - ``miss_*``
      - output
-     - 468.0 ps
+     - 396.3 ps
      - 470 ps
    * - ``scan_*``
      - both

@@ -39,12 +39,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
-# port budgets, derived from the top's paths through each group of pins (scripts/port_budgets.tcl on
-# the top's clock tree, rounded up to 10 ps); "*" carries the loosest, and each group tightens it
+# port budgets, the top's flat need through each group of pins on the routed top of run 019
+# (scripts/port_budgets.tcl) plus 20 ps, rounded up to 10 ps and never below the first budget;
+# "*" carries the reset input and the loosest output, and each group sets its own
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.24]
+input_ns = [0.0, 0.26]
 output_ns = [0.0, 0.34]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
@@ -52,7 +53,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["lk_*", "ptw_*"]
 modes = ["func"]
-input_ns = [0.0, 0.41]
+input_ns = [0.0, 0.43]
 output_ns = [0.0, 0.34]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
@@ -68,7 +69,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["fill_*", "miss_*"]
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.38]
 output_ns = [0.0, 0.47]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
