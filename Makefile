@@ -46,8 +46,9 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 orfs_reports = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
 
+# synthesis takes its clock period from config.mk and only copies the SDC, so the SDC is no input here
 $(PARTITION)/synth.hash: FORCE
-	$(call stamp,$(PARTITION_FILES) flow/sampler_partition/config.mk flow/sampler_partition.sdc,$(DONT_USE))
+	$(call stamp,$(PARTITION_FILES) flow/sampler_partition/config.mk,$(DONT_USE))
 
 $(PARTITION)/1_synth.v: $(PARTITION)/synth.hash
 	rm -rf $(call orfs_results,sampler_partition)
@@ -92,9 +93,9 @@ $(PARTITION)/3_place.odb: $(PARTITION)/place.hash $(PARTITION)/2_3_scan.odb
 place-partition: $(PARTITION)/3_place.odb
 
 $(PARTITION)/cts.hash: $(PARTITION)/3_place.odb FORCE
-	$(call stamp,$(PARTITION)/3_place.odb flow/scripts/cts.tcl flow/sampler_partition.sdc)
+	$(call stamp,$(PARTITION)/3_place.odb flow/scripts/cts_partition.tcl flow/scripts/corners.tcl flow/sampler_partition.sdc)
 $(PARTITION)/4_cts.odb: $(PARTITION)/cts.hash $(PARTITION)/3_place.odb
-	$(call openroad_stage,sampler_partition,cts,$(PARTITION)/3_place.odb)
+	$(call openroad_stage,sampler_partition,cts_partition,$(PARTITION)/3_place.odb)
 cts-partition: $(PARTITION)/4_cts.odb
 
 $(PARTITION)/grt.hash: $(PARTITION)/4_cts.odb FORCE
@@ -109,18 +110,17 @@ $(PARTITION)/5_2_route.odb: $(PARTITION)/route.hash $(PARTITION)/5_1_grt.odb
 	$(call openroad_stage,sampler_partition,detail_route,$(PARTITION)/5_1_grt.odb)
 route-partition: $(PARTITION)/5_2_route.odb
 
-# the last violations are repaired on the routed database. the stage stops at its incremental
-# global route on the partition (GRT-0116), so the final stage still starts from the routed database
+# the last violations are repaired on the routed database by threshold-voltage swaps alone
 $(PARTITION)/eco.hash: $(PARTITION)/5_2_route.odb FORCE
 	$(call stamp,$(PARTITION)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/corners.tcl flow/sampler_partition.sdc)
 $(PARTITION)/5_3_eco.odb: $(PARTITION)/eco.hash $(PARTITION)/5_2_route.odb
 	$(call openroad_stage,sampler_partition,eco,$(PARTITION)/5_2_route.odb)
 eco-partition: $(PARTITION)/5_3_eco.odb
 
-$(PARTITION)/final.hash: $(PARTITION)/5_2_route.odb FORCE
-	$(call stamp,$(PARTITION)/5_2_route.odb flow/scripts/final.tcl flow/scripts/corners.tcl flow/sampler_partition.sdc)
-$(PARTITION)/6_final.odb: $(PARTITION)/final.hash $(PARTITION)/5_2_route.odb
-	$(call openroad_stage,sampler_partition,final,$(PARTITION)/5_2_route.odb)
+$(PARTITION)/final.hash: $(PARTITION)/5_3_eco.odb FORCE
+	$(call stamp,$(PARTITION)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/corners.tcl flow/sampler_partition.sdc)
+$(PARTITION)/6_final.odb: $(PARTITION)/final.hash $(PARTITION)/5_3_eco.odb
+	$(call openroad_stage,sampler_partition,final,$(PARTITION)/5_3_eco.odb)
 final-partition: $(PARTITION)/6_final.odb
 
 # layout, streamed by the flow's own merge from the final DEF
@@ -143,7 +143,7 @@ abstract-partition: $(PARTITION)/sampler_partition.lef
 
 # top
 $(TOP)/synth.hash: FORCE
-	$(call stamp,$(TOP_FILES) flow/bohorok_tex/config.mk flow/bohorok_tex.sdc,$(DONT_USE))
+	$(call stamp,$(TOP_FILES) flow/bohorok_tex/config.mk,$(DONT_USE))
 
 $(TOP)/1_synth.v: $(TOP)/synth.hash
 	rm -rf $(call orfs_results,bohorok_tex)
@@ -181,10 +181,11 @@ $(TOP)/3_place.odb: $(TOP)/place.hash $(TOP)/2_3_scan.odb
 	$(call openroad_stage,bohorok_tex,place,$(TOP)/2_3_scan.odb)
 place-top: $(TOP)/3_place.odb
 
-$(TOP)/cts.hash: $(TOP)/3_place.odb FORCE
-	$(call stamp,$(TOP)/3_place.odb flow/scripts/cts.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
+# the top's tree is balanced to the partition's register arrivals, read from its routed netlist and parasitics
+$(TOP)/cts.hash: $(TOP)/3_place.odb $(PARTITION)/6_final.odb FORCE
+	$(call stamp,$(TOP)/3_place.odb $(PARTITION)/6_final.v $(PARTITION)/6_final.spef flow/scripts/cts_top.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
 $(TOP)/4_cts.odb: $(TOP)/cts.hash $(TOP)/3_place.odb
-	$(call openroad_stage,bohorok_tex,cts,$(TOP)/3_place.odb)
+	$(call openroad_stage,bohorok_tex,cts_top,$(TOP)/3_place.odb)
 cts-top: $(TOP)/4_cts.odb
 
 $(TOP)/grt.hash: $(TOP)/4_cts.odb FORCE
@@ -201,15 +202,15 @@ route-top: $(TOP)/5_2_route.odb
 
 # the last violations are repaired on the routed database, as a stage of its own
 $(TOP)/eco.hash: $(TOP)/5_2_route.odb FORCE
-	$(call stamp,$(TOP)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
+	$(call stamp,$(TOP)/5_2_route.odb $(PARTITION)/sampler_partition_slow.lib $(PARTITION)/sampler_partition_fast.lib flow/scripts/eco.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
 $(TOP)/5_3_eco.odb: $(TOP)/eco.hash $(TOP)/5_2_route.odb
 	$(call openroad_stage,bohorok_tex,eco,$(TOP)/5_2_route.odb)
 eco-top: $(TOP)/5_3_eco.odb
 
-$(TOP)/final.hash: $(TOP)/5_2_route.odb FORCE
-	$(call stamp,$(TOP)/5_2_route.odb flow/scripts/final.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
-$(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_2_route.odb
-	$(call openroad_stage,bohorok_tex,final,$(TOP)/5_2_route.odb)
+$(TOP)/final.hash: $(TOP)/5_3_eco.odb FORCE
+	$(call stamp,$(TOP)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
+$(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_3_eco.odb
+	$(call openroad_stage,bohorok_tex,final,$(TOP)/5_3_eco.odb)
 final-top: $(TOP)/6_final.odb
 
 # the partition's layout is merged in as a block

@@ -1062,12 +1062,23 @@ Clock tree
 ==========
 
 The partition's clock pin is at the middle of its pin edge, and its tree of
-LVT ``BUFx12`` buffers is balanced to every flop. The SRAM clock pins are taken
-off the tree while it is built, because the tree builder would give them a
-macro tree of their own clocked well before the flops, and are then hung on
-the nearest leaf net that drives flops without a clock gate. The clock pin of
-bank 1 faces the bank channel, which has no rows, so it gets a buffer of its
-own in the row at the channel's mouth, fed from two levels above the leaves.
+LVT ``BUFx12`` buffers reaches every flop and SRAM clock pin. The SRAM clock
+pins are taken off the tree while it is built, because the tree builder would
+give them a macro tree of their own clocked well before the flops. Each then
+gets a leaf buffer of its own in the row nearest its pin, fed from the net
+that feeds the nearest ungated register leaf. The clock pin of bank 1 faces
+the bank channel, which has no rows, so its buffer stands in the row at the
+channel's mouth.
+
+The tree builder balances each clock gate's subtree on its own, which left
+the sinks of run 017 spread over 76.5 ps. The tree is therefore balanced
+after it is built, on placement parasitics at SS: it is walked from the root,
+and the first node (buffer or clock gate) whose sinks are on average more than
+8 ps before the mean of all sinks gets a ``BUFx2`` delay buffer at its input.
+A clock gate or SRAM buffer whose sinks are late is fed once from the net
+above its driver, never across a clock gate. Raising whole buffer subtrees was
+tried and left out, because each raised buffer loaded the net above it and the
+tree swung further with every round. Six rounds at most are run.
 
 The top's tree starts at the south pin and treats the four partition clock
 pins as sinks. The tree builder reads each partition's clock-tree path from

@@ -1,12 +1,18 @@
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 read_sdc $::env(PROJECT_DIR)/flow/sampler_partition.sdc
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# synthesized area
+# outline
+# fixed at RTL freeze, 1:2 at 54% utilization (the specification gives the derivation). the
+# netlist's own estimate is printed beside it.
+set site_width 0.054
+set row_height 0.270
+set core_width 84.618
+set core_height 169.29
 set cell_area 0.0
 set macro_area 0.0
-set flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -15,35 +21,8 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
-  if {[string match DFFHQN* [$master getName]]} {
-    incr flops
-  }
 }
-
-# outline
-# core = (cells + scan + repair + macros) / 54%, at 1:2. scan is the SDFH over DFFHQN area of
-# every flop, and repair and the clock tree add 14% of the scan netlist's cells.
-set db [ord::get_db]
-set scan_flop [$db findMaster SDFHx1_ASAP7_75t_L]
-set plain_flop [$db findMaster DFFHQNx1_ASAP7_75t_L]
-set scan_extra [expr {$flops * ([$scan_flop getWidth] * [$scan_flop getHeight] - [$plain_flop getWidth] * [$plain_flop getHeight]) / double($dbu * $dbu)}]
-set placed_cells [expr {($cell_area + $scan_extra) * 1.14}]
-set utilization 0.54
-set core_area [expr {($placed_cells + $macro_area) / $utilization}]
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {$site_width * round(sqrt($core_area / 2.0) / $site_width)}]
-set core_height [expr {$row_height * round(2.0 * $core_width / $row_height)}]
-puts "outline: cells $cell_area um2, $flops flops, scan +$scan_extra um2, placed cells $placed_cells um2, macros $macro_area um2"
-puts "outline: core [format %.1f $core_area] um2 at [expr {$utilization * 100}]% is $core_width x $core_height um"
-
-# the macro column needs about 152 um with its gaps and grid, so a small netlist still gets room for it
-set column_height 156.0
-if {$core_height < $column_height} {
-  set core_height [expr {$row_height * ceil($column_height / $row_height)}]
-  set core_width [expr {$site_width * round($core_height / 2.0 / $site_width)}]
-  puts "outline: raised to $core_width x $core_height um for the macro column"
-}
+puts "outline: core $core_width x $core_height um, synthesized cells [format %.0f $cell_area] um2 and memories [format %.0f $macro_area] um2"
 
 # die
 # one M4 track pitch of margin keeps the edge pins clear of the end caps

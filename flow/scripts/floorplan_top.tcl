@@ -13,47 +13,25 @@ set gap 8.1
 set core_height [expr {2 * $partition_height + $gap}]
 
 # spine width
-# the widest of three needs: the foot's pins, half on M5 and half on M7 at two tracks a pin;
-# the spine's cells after scan and repair with its memory, at 54% over the full height; and
-# the memory with 20 um either side. beside the memory the spine carries the memory's pins, the
-# south partitions' pins and the buses to the north partitions, and with 10 um either side a
-# global route spent 23 passes on overflow and took nets beside the memory round the die
+# fixed at RTL freeze (the specification gives the derivation): the memory with 20 um either
+# side, which is wider than the foot's pins need and than the spine's cells need at 54%.
+# beside the memory the spine carries the memory's pins, the south partitions' pins and the
+# buses to the north partitions, and with 10 um either side a global route spent 23 passes on
+# overflow and took nets beside the memory round the die
+set spine 56.754
 set signal_ports 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
     incr signal_ports
   }
 }
-set pin_span [expr {ceil($signal_ports / 2.0) * 2 * 0.064 + 2.0}]
-set cell_area 0.0
-set macro_area 0.0
-set flops 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] eq "sampler_partition"} continue
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-  if {[string match DFFHQN* [$master getName]]} {
-    incr flops
-  }
-}
-set scan_flop [$db findMaster SDFHx1_ASAP7_75t_L]
-set plain_flop [$db findMaster DFFHQNx1_ASAP7_75t_L]
-set scan_extra [expr {$flops * ([$scan_flop getWidth] * [$scan_flop getHeight] - [$plain_flop getWidth] * [$plain_flop getHeight]) / double($dbu * $dbu)}]
-set area_span [expr {(($cell_area + $scan_extra) * 1.14 + $macro_area) / 0.54 / $core_height}]
-set memory_span [expr {[[$db findMaster fakeram_256x128] getWidth] / double($dbu) + 40.0}]
-set spine [expr {max($pin_span, $area_span, $memory_span)}]
-set spine [expr {0.054 * ceil($spine / 0.054)}]
-puts "outline: spine needs [format %.1f $pin_span] um for $signal_ports pins, [format %.1f $area_span] um for [format %.0f $cell_area] um2 of cells and [format %.0f $macro_area] um2 of memory, [format %.1f $memory_span] um for the memory"
-puts "outline: spine [format %.2f $spine] um"
 set core_width [expr {2 * $partition_width + $spine}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts "outline: partitions $partition_width x $partition_height um, die $die_width x $die_height um"
+if {abs($partition_width - 86.778) > 0.001 || abs($partition_height - 171.45) > 0.001} {
+  error "the partition's abstract is $partition_width x $partition_height um, not the frozen 86.778 x 171.45 um"
+}
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl

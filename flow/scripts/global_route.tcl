@@ -26,20 +26,31 @@ estimate_parasitics -global_routing
 timing_summary grt_before_repair
 
 # repair on global-route parasitics
-# each repair is followed by legalization and an incremental route of the nets it touched. at the
-# top the incremental route stops with GRT-0228 (an edge usage of 65535 in the spine), so the top
-# keeps the repair of its tree stage and is repaired on the routed database instead.
-if {$design ne "bohorok_tex"} {
-  global_route -start_incremental
+# the partition routes the nets that the repair touched incrementally. the top is routed afresh
+# after its repair, since its incremental route has stopped with GRT-0228 (an edge usage of 65535).
+# the new routes move the clock and data wires that the repair was judged on (the partition's
+# fast-corner hold went from +10 ps to -7.3 ps in one round), so a second round repairs on them.
+set incremental [expr {$design ne "bohorok_tex"}]
+for {set round 1} {$round <= 2} {incr round} {
+  if {$incremental} {
+    global_route -start_incremental
+  }
   repair_design
   repair_timing -setup -skip_last_gasp -verbose
-  # hold buffers stay out of SLVT, and 10 ps are kept for the block's hold in flat timing
+  # hold buffers stay out of SLVT. 15 ps are kept, for the shift from global-route to extracted
+  # parasitics (about 8 ps at FF on the partition) and the block's hold in flat timing.
   set_dont_use *_ASAP7_75t_SL
-  repair_timing -hold -hold_margin 10 -verbose
+  repair_timing -hold -hold_margin 15 -verbose
   unset_dont_use *_ASAP7_75t_SL
   set_dont_use $base_dont_use
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
+  if {$incremental} {
+    global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
+  } else {
+    global_route -congestion_report_file $reports/grt_congestion_repaired.rpt -verbose
+  }
+  estimate_parasitics -global_routing
+  timing_summary grt_round_$round
 }
 
 # antennas: the kit's technology LEF has no antenna rules, so this reports and repairs nothing

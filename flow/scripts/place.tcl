@@ -163,8 +163,9 @@ if {$design eq "sampler_partition"} {
     incr k
   }
 } else {
-  # eight core chains, each a spine segment from scan_in[k] into the first partition chain that
-  # the RTL wires to it, and one chain of the reg_clk flops from scan_in[8] to scan_out[8]
+  # eight core chains, each through the partition chains that the RTL wires from scan_in[k] and
+  # then a spine segment to scan_out[k], so that every partition pin keeps its RTL driver, and
+  # one chain of the reg_clk flops from scan_in[8] to scan_out[8]
   # a flop's domain is the clock port that its clock pin traces back to, through clock gates
   # and buffers
   proc clock_port {inst} {
@@ -199,20 +200,21 @@ if {$design eq "sampler_partition"} {
 
   set k 0
   foreach segment [split_list [keep_synchronizers [serpentine $core_flops]] 8] {
-    set port_net [[$block findBTerm "scan_in\[$k\]"] getNet]
-    set entry ""
-    foreach iterm [$port_net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
-        lappend entry $iterm
+    set scan_out [$block findBTerm "scan_out\[$k\]"]
+    set exit_net [$scan_out getNet]
+    set exit {}
+    foreach iterm [$exit_net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_out* [[$iterm getMTerm] getName]]} {
+        lappend exit $iterm
       }
     }
-    if {[llength $entry] != 1} {
-      error "scan_in\[$k\] reaches [llength $entry] partition scan inputs, not one"
+    if {[llength $exit] != 1} {
+      error "scan_out\[$k\] is driven by [llength $exit] partition scan outputs, not one"
     }
-    $entry disconnect
-    $entry connect [scan_link $segment $port_net]
-    puts "scan: chain $k of [llength $segment] spine flops into [[$entry getInst] getName]/[[$entry getMTerm] getName]"
+    set last [scan_link $segment $exit_net]
+    $scan_out disconnect
+    $scan_out connect $last
+    puts "scan: chain $k from [[$exit getInst] getName]/[[$exit getMTerm] getName] through [llength $segment] spine flops"
     incr k
   }
 

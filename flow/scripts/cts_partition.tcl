@@ -1,0 +1,368 @@
+# both corners, with ideal clocks until the tree is built
+set before_tree 1
+source $::env(PROJECT_DIR)/flow/scripts/corners.tcl
+read_sdc $sdc
+
+# scan_en free, as at placement
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# memory clock pins off the tree
+# the tree builder would give the memories a macro tree of their own, clocked well before the
+# flops. they are hung on the register tree once it is built.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm clk]
+    lappend memory_clocks $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $memory_clocks] memory clock pins taken off the tree"
+
+# clock tree
+# RVT and SLVT are barred while it is built, so that its buffers and dummy loads are LVT as well.
+# leaf clusters are kept within 30 um, since a leaf of 15 fill-queue flops spread over 34 by
+# 33 um at the default 50 um gave 80 ps of clock slew at TT against sign-off's 60 ps.
+set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets
+
+# memories
+# each memory clock pin gets a leaf buffer of its own, in the row nearest the pin, fed from the
+# net that feeds the nearest register leaf. a pin that faces the channel without rows is reached
+# from the row at the channel's mouth, since a wire round the inner bank clocked it 140 ps late.
+proc clock_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+  return $leaves
+}
+set leaves [clock_leaves]
+if {![llength $leaves]} {
+  error "the tree has no leaf buffer that drives flops"
+}
+proc ungated_feed {leaf} {
+  set feed [[$leaf findITerm A] getNet]
+  set net $feed
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk" ? $feed : ""}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+set memory_buffers 0
+foreach iterm $memory_clocks {
+  lassign [$iterm getAvgXY] -> x y
+  set best_row ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] - 10 * $dbu || $x > [$box xMax] + 10 * $dbu} continue
+    set distance [expr {max([$box yMin] - $y, $y - [$box yMax], 0) + max([$box xMin] - $x, $x - [$box xMax], 0)}]
+    if {$best_row eq "" || $distance < $best_distance} {
+      set best_row $row
+      set best_distance $distance
+    }
+  }
+  set box [$best_row getBBox]
+  set spot_x [expr {min(max($x, [$box xMin]), [$box xMax] - 2 * $dbu)}]
+  set spot_y [$box yMin]
+  set best ""
+  foreach leaf $leaves {
+    if {[ungated_feed $leaf] eq ""} continue
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $spot_x) + abs($leaf_y - $spot_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_memory_$memory_buffers]
+  $buffer setLocation $spot_x $spot_y
+  $buffer setPlacementStatus PLACED
+  set memory_net [odb::dbNet_create $block clknet_memory_$memory_buffers]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect [ungated_feed $best]
+  [$buffer findITerm Y] connect $memory_net
+  $iterm connect $memory_net
+  puts "cts: [[$iterm getInst] getName] clock on [$buffer getName] at [format %.1f [expr {double($spot_x) / $dbu}]] [format %.1f [expr {double($spot_y) / $dbu}]], fed beside [$best getName]"
+  incr memory_buffers
+}
+detailed_placement
+
+# balance
+# the tree builder balances each clock gate's subtree on its own, so its sinks sat from 228 to
+# 293 ps and a memory at 305 ps. the tree is walked from the root, and the first node (buffer or
+# clock gate) whose sinks are on average more than the tolerance before the mean of all sinks
+# gets a delay buffer at its input. a clock gate or a memory's own buffer that is late is fed
+# once from the net above its driver: raising buffers loaded the nets above them with long
+# wires, and the tree swung further each round. the mean is taken once, before any move.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+proc clock_output {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+# sinks and child nodes on a node's output net
+proc clock_children {net} {
+  set sinks {}
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] || [string match fakeram* $master]} {
+      lappend sinks $inst
+    } elseif {[regexp {^(BUF|ICG)} $master]} {
+      lappend nodes $inst
+    }
+  }
+  return [list $sinks $nodes]
+}
+proc cone_arrivals {inst} {
+  global arrival cone
+  if {[dict exists $cone [$inst getName]]} {
+    return [dict get $cone [$inst getName]]
+  }
+  lassign [clock_children [[clock_output $inst] getNet]] sinks nodes
+  set values {}
+  foreach sink $sinks {
+    if {[dict exists $arrival [$sink getName]]} {
+      lappend values [dict get $arrival [$sink getName]]
+    }
+  }
+  foreach node $nodes {
+    lappend values {*}[cone_arrivals $node]
+  }
+  dict set cone [$inst getName] $values
+  return $values
+}
+proc balance_node {inst} {
+  global target balance_tolerance raised moves
+  set values [cone_arrivals $inst]
+  if {![llength $values]} {
+    return
+  }
+  set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $target}]
+  set input [clock_input $inst]
+  set feed [$input getNet]
+  set driver [$feed getFirstOutput]
+  set movable [expr {$driver ne "NULL" && ![string match ICG* [[[$driver getInst] getMaster] getName]]}]
+  if {$movable && $offset < -$balance_tolerance} {
+    lappend moves delay $inst
+    return
+  }
+  if {$movable && $offset > $balance_tolerance && ([string match clkbuf_memory_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]) && ![dict exists $raised [$inst getName]]} {
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {$above ne "NULL" && [$above getFirstOutput] ne "NULL"} {
+      lappend moves raise $inst
+      return
+    }
+  }
+  lassign [clock_children [[clock_output $inst] getNet]] sinks nodes
+  foreach node $nodes {
+    balance_node $node
+  }
+}
+set root [[[$block findBTerm clk] getNet] getITerms]
+set balance_tolerance 8.0
+set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_buffers 0
+set raised [dict create]
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  set arrival [dict create]
+  set all {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set pin CLK
+    } elseif {[string match fakeram* $master]} {
+      set pin clk
+    } else {
+      continue
+    }
+    set value [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+    dict set arrival [$inst getName] $value
+    lappend all $value
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  if {$round == 1} {
+    set target $mean
+  }
+  set sorted [lsort -real $all]
+  puts "cts: balance round $round, sinks [format %.1f [lindex $sorted 0]] to [format %.1f [lindex $sorted end]] ps, mean [format %.1f $mean] ps"
+  set cone [dict create]
+  set moves {}
+  foreach iterm $root {
+    if {[$iterm isOutputSignal]} continue
+    balance_node [$iterm getInst]
+  }
+  foreach {move inst} $moves {
+    set input [clock_input $inst]
+    set feed [$input getNet]
+    if {$move eq "raise"} {
+      $input disconnect
+      $input connect [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+      dict set raised [$inst getName] 1
+    } else {
+      lassign [$inst getLocation] x y
+      set buffer [odb::dbInst_create $block $delay_cell clkbuf_delay_$delay_buffers]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clknet_delay_$delay_buffers]
+      $net setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+      incr delay_buffers
+    }
+  }
+  puts "cts: balance round $round moved [expr {[llength $moves] / 2}] nodes"
+  if {![llength $moves]} break
+  detailed_placement
+}
+
+# a delay buffer whose leaf was later fed from above it has no load left
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_delay_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "cts: balance added [expr {$delay_buffers - $removed}] delay buffers and fed [dict size $raised] nodes from a level higher"
+estimate_parasitics -placement
+repair_clock_nets
+unset_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
+set_dont_use $base_dont_use
+detailed_placement
+
+# constraints again, on the built tree
+# the port budgets now count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# setup repair
+repair_timing -setup -skip_last_gasp -verbose
+
+# hold repair
+# hold buffers stay out of SLVT, and a margin is left for the block's hold in flat timing
+set_dont_use *_ASAP7_75t_SL
+repair_timing -hold -hold_margin 10 -verbose
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $base_dont_use
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+proc core_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && ![$master isFiller]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {$area / $dbu / $dbu}]
+}
+set cells [core_cells]
+set hold_buffers {}
+set slvt 0
+foreach inst $cells {
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+    lappend hold_buffers $inst
+  }
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+set hold_share [expr {100.0 * [cell_area $hold_buffers] / [cell_area $cells]}]
+set slvt_share [expr {100.0 * $slvt / [llength $cells]}]
+
+# insertion from clk to every flop and memory clock pin
+# late arrivals at SS, with the 5% derate of the constraints
+set flop_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+set sinks [concat $flop_clocks $memory_clock_pins]
+set arrivals {}
+foreach pin $sinks {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set memory_arrivals {}
+foreach pin $memory_clock_pins {
+  lappend memory_arrivals [format %.1f [get_property $pin arrival_max_rise]]
+}
+
+report_clock_latency -scenes slow -digits 1 > $reports/cts_latency_slow.txt
+report_clock_latency -scenes fast -digits 1 > $reports/cts_latency_fast.txt
+report_clock_skew -setup -scenes slow -digits 1 > $reports/cts_skew_slow.txt
+report_clock_skew -hold -scenes fast -digits 1 > $reports/cts_skew_fast.txt
+report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/cts_setup_slow.txt
+report_checks -path_delay min -scenes slow -sort_by_slack -group_path_count 5 -digits 1 > $reports/cts_hold_slow.txt
+report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 5 -digits 1 > $reports/cts_hold_fast.txt
+report_worst_slack -max > $reports/cts_wns.txt
+report_worst_slack -min > $reports/cts_whs.txt
+report_tns > $reports/cts_tns.txt
+report_clock_properties
+report_design_area
+
+proc first_slack {file} {
+  set text [exec cat $file]
+  if {[regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+    return $slack
+  }
+  return "none"
+}
+puts "cts: insertion at SS over [llength $arrivals] sinks, min [format %.1f [lindex $arrivals 0]] max [format %.1f [lindex $arrivals end]] mean [format %.1f $mean] ps, spread [format %.1f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]] ps"
+puts "cts: memory clock arrivals at SS $memory_arrivals ps"
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sampler_partition"] -filter "name == clk"] {
+  puts "cts: [get_full_name $pin] arrival at SS [format %.1f [get_property $pin arrival_max_rise]] ps"
+}
+puts "cts: setup slack at SS [first_slack $reports/cts_setup_slow.txt], hold slack at SS [first_slack $reports/cts_hold_slow.txt], at FF [first_slack $reports/cts_hold_fast.txt]"
+puts "cts: [exec cat $reports/cts_wns.txt] [exec cat $reports/cts_tns.txt] [exec cat $reports/cts_whs.txt], [llength $cells] cells"
+puts "cts: [llength $hold_buffers] hold buffers, [format %.2f $hold_share]% of cell area, SLVT [format %.1f $slvt_share]%"
+
+write_db $::env(STAGE_OUT)
