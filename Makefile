@@ -243,8 +243,12 @@ views: $(PARTITION)/6_final.gds $(PARTITION)/sampler_partition.lef $(TOP)/6_fina
 	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_slow.lib $(BUILD)/$$level/$${level}_fast.lib \
 	    $(BUILD)/$$level/$${level}_typical.lib $(VIEWS)/$$level/ && \
 	  cp $(BUILD)/$$level/6_final.v $(VIEWS)/$$level/$$level.v && \
-	  cp $(BUILD)/$$level/6_final.spef $(VIEWS)/$$level/$$level.spef && \
-	  cp $(BUILD)/$$level/6_final.sdc $(VIEWS)/$$level/$$level.sdc || exit 1; \
+	  cp $(BUILD)/$$level/6_final.spef $(VIEWS)/$$level/$$level.spef || exit 1; \
+	  for mode in func shift; do \
+	    env DESIGN=$$level STAGE_IN=$(BUILD)/$$level/6_final.odb STAGE_OUT=$(VIEWS)/$$level/$${level}_$$mode.sdc \
+	      BUILD_DIR=$(BUILD)/$$level SDC_MODE=$$mode openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/mode_sdc.tcl \
+	      > $(BUILD)/$$level/logs/mode_sdc_$$mode.log 2>&1 || { tail -n 20 $(BUILD)/$$level/logs/mode_sdc_$$mode.log; exit 1; }; \
+	  done || exit 1; \
 	done
 
 # checks

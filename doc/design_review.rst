@@ -7,8 +7,10 @@ started, by working concrete cases through it and recomputing its budgets.
 Every finding below was shown with a failing case, and the plan was fixed
 before the RTL was written. Testbench runs are named by their plusargs,
 Murphi models by their section of the document Protocol models, and flow runs
-by their number in the run table. "Not covered yet" marks a check that has
-not been run.
+by their number in the run table. Every testbench run named below passes in
+the sign-off of runs 018 and 019, on the RTL and in gate-level simulation of
+both levels' synthesized and final netlists, and both models end with
+``No error found.`` "Not covered yet" marks a check that has not been run.
 
 Findings on the plan
 ====================
@@ -35,7 +37,7 @@ Findings on the plan
        return results while ``shd_res_ready`` and ``l2_req_ready`` toggle
        every cycle in two of its phases, every result and request counted
        once), ``test=credits`` (the same toggling with a lookup offered every
-       cycle), the message model
+       cycle), the message model (4,903,554 states)
    * - R2
      - Every fallback step read the single-port page-table SRAM, so a stream
        whose level-2 page is absent and level-3 page resident needs two reads
@@ -44,7 +46,8 @@ Findings on the plan
      - Two recent translations in registers, not-resident results included,
        skip the read and the fallback for a repeated page.
      - ``test=workload``, whose level-3 stream falls back to level 4 inside
-       the ``lookups_per_cycle`` window (0.992 on the RTL of e90397e)
+       the ``lookups_per_cycle`` window (0.992 on the RTL of e90397e and in
+       runs 018 and 019)
    * - R3
      - VPN 0x00013's entry is sector 2 of its 128-byte line, and a line
        address cannot say which sector to return.
@@ -71,14 +74,17 @@ Findings on the plan
      - ``hit_latency_cycles`` is measured in a run of its own into an idle
        unit.
      - ``test=latency`` (single lookups into the idle unit, each checked to
-       hit both caches)
+       hit both caches, 19 cycles in runs 018 and 019)
    * - R6
      - The kit's SRAM models write the OR of old and new word, so a sweep over
        unknown memory leaves unknown valid bits in the four-state run.
      - minor
      - The wrappers name behavioural models whose write replaces the word.
-     - every testbench run, whose macros are those models; four-state reset
-       simulation not covered yet
+     - every testbench run, whose macros are those models, and the
+       four-state reset simulation (``make fourstate-sim``) of the
+       synthesized netlists of runs 017 and 019, with no control output
+       unknown in the 600 ``clk`` cycles after reset. A partition netlist
+       with ``lk_credit`` left unreset fails it.
    * - R7
      - The depth filter's slots sit behind a gate enabled only by traffic. A
        core reset in mid-traffic clears the valids, the enable falls, and the
@@ -87,7 +93,8 @@ Findings on the plan
      - ``clock_gate`` ORs its domain's synchronized reset into the enable.
      - ``test=slots`` (a core reset with every slot and lookup buffer entry
        busy and fills pending, then traffic), ``test=resets`` (core resets in
-       mid-traffic); four-state reset simulation not covered yet
+       mid-traffic), and the four-state reset simulation of the synthesized
+       netlists of runs 017 and 019
    * - R8
      - At S = 15 a fallback from level 15 went to level 16, held as 0, and at
        u = 1.0 a tap sat at page 256, held as 0. Both read a resident page of
@@ -108,7 +115,8 @@ Findings on the plan
      - the pipeline model, ``test=misses`` (30 to 60% of lookups on lines of
        one set, fills of 2 to 450 cycles; the bench does not check that the
        case occurs), the texel cache's unit test (two misses to one set with
-       beats out of order)
+       beats out of order, passing with every unit test on the RTL of
+       f2442d9)
    * - R10
      - A boundary register on ``scan_en`` hides the case analysis from the
        scan enable pins and the gates' test enables, and may itself be
@@ -116,8 +124,10 @@ Findings on the plan
      - minor
      - ``clk`` and the scan ports are not registered at the partition
        boundary.
-     - floorplan check script on the placed partition (chains); scan shift
-       simulation not covered yet
+     - floorplan check script on the placed partition (chains), and the
+       scan shift simulation of run 020 on the final netlists of runs 017
+       and 019, in which every chain of both levels shifts (four partition
+       chains of 1,417 flops, eight top chains of 3,258 and one of 90)
    * - R11
      - A 276 um trunk at SS needs about 215 ps at best (280 ps with the
        default clock wire RC), and a partition tree from its mid-edge pin to a
@@ -126,14 +136,22 @@ Findings on the plan
      - LVT named first for flops and clock buffers, clock wires on M5 to M7
        with their own RC, and a split of 230 ps to the partition pins and
        330 ps inside.
-     - not covered yet: no clock tree has been built
+     - runs 008 and 017 (the routed partition's tree reaches its flops and
+       SRAMs 228.3 to 304.9 ps after its pin at SS), runs 013 and 019 (the
+       routed top reaches the partition pins at 197.1 to 222.7 ps, measured
+       in run 020), and flat timing of run 019, where the insertion of
+       530.4 ps meets the 595 ps limit and the skew of 115.5 ps misses the
+       100 ps limit. The skew is open.
    * - R12
      - About 600 top pins at two-track spacing on M5 need 58 um, more than
        the 56 um spine foot.
      - minor
      - The foot's pins use M5 and M7.
-     - run 004 (597 pins, 299 on M5 and 298 on M7, on a 40.28 um spine);
-       the floorplan check script runs on the partition only
+     - runs 004 and 019 (597 pins, 299 on M5 and 298 on M7, on spines of
+       40.28 and 56.75 um), the target check script (pin edges and order),
+       and run 020, in which the LEF of run 019 matches the pin order
+       document pin for pin. The floorplan check script runs on the
+       partition only.
    * - R13
      - Banks centred at mid-height put the page-table SRAM 4 um past the
        partition's north edge.
@@ -141,6 +159,7 @@ Findings on the plan
      - The macro column is stacked from the south (tag SRAM, banks,
        page-table SRAM) and takes 137 um of the 160 um height.
      - runs 001 to 004 (column from 5.4 to 168.4 um in a 170.64 um
+       partition), run 017 (column from 4.32 to 169.44 um in the 171.45 um
        partition), floorplan check script
    * - R14
      - The derate on the clock paths (about 58 ps at 575 ps of insertion) was
@@ -150,14 +169,17 @@ Findings on the plan
      - The flop-to-flop budget is 888.9 - 27 - 0.10 x insertion ps, and the
        distances are corrected. The paths still close at about 410 ps.
      - run 004 (top placed with 3.1 ps of setup slack on the partition's
-       abstract); flat timing not covered yet
+       abstract), and flat timing of run 019, repeated in run 020. Every
+       path between the spine and each copy has at least +101.3 ps of setup
+       at SS, and the worst path into ``u_part_nw`` has +240.3 ps.
    * - R15
      - The outer bank column's staging registers add a cycle that every bank
        must match, and the latency count left it out.
      - minor
      - The latency table has the staging station for all four banks, 18
        cycles with four spare.
-     - ``test=latency`` (19 cycles on the RTL of e90397e)
+     - ``test=latency`` (19 cycles on the RTL of e90397e and in runs 018
+       and 019)
 
 Findings from a second reading
 ==============================
@@ -180,10 +202,13 @@ Findings from a second reading
      - None needed in the design. The IR check loads each hardened partition
        with the power of its own run by default, so the top's drop includes
        the four partitions. This is confirmed at the first routed top.
-     - IR check of the routed top (run 019), whose power counts each
-       partition with the 35.77 mW of its own run
-     - Confirmed, and the top misses: 4.85% on VDD and 4.28% on VSS against
-       2%, with the worst drop at the partitions' pins. Open.
+     - IR check of the routed top (``signoff run --only power,ir,levels``,
+       run 019). Its report says ``each sampler_partition counts with the
+       35.77 mW of its own run``, the check loads ``u_part_sw``,
+       ``u_part_nw``, ``u_part_se`` and ``u_part_ne`` with 0.03577 W each,
+       and its IR report gives ``Total power      : 1.55e-01 W``.
+     - Confirmed, and the top misses: ``drop/VDD: 4.8534 % (at most 2),
+       34 mV at u_part_se (187.17, 86.829)`` and 4.28% on VSS. Open.
    * - S2
      - Port budgets count from the mean clock arrival at the port registers,
        not from the ``clk`` pin. A neighbour whose registers are clocked
@@ -195,11 +220,14 @@ Findings from a second reading
        deliver ``clk`` to the neighbours' registers at the same latency as
        the unit's port registers, or budget the difference (Bohorok-TEX
        interfaces, section Port timing).
-     - timing of the routed top (run 019), port skew at the port
-       registers, and flat timing
-     - In the constraints and the interface. On flat timing the spine's
-       registers are clocked at a mean of 500.4 ps and the partitions' at
-       448.1 to 474.2 ps. Open on the 100 ps skew limit.
+     - timing of the routed top (run 019), whose 1,087 port registers lie
+       within 17.8 ps of their mean of 469.2 ps at SS, flat timing (runs 019
+       and 020), and the latency that integration must allow for, measured
+       in run 020 (Bohorok-TEX integration, section Clock delivery)
+     - In the constraints, the interface and the integration notes. On flat
+       timing the spine's registers are clocked at a mean of 500.4 ps and
+       the partitions' at 448.1 to 474.2 ps. Open on the 100 ps skew
+       limit.
    * - S3
      - Fill credits pulsed right after reset are lost if the fabric leaves
        reset later than the unit. The fabric then never sends a fill beat,
@@ -211,7 +239,10 @@ Findings from a second reading
      - ``test=resets``, whose fabric model is released 3 cycles before and
        200 cycles after ``rst_n`` rises and drops credits while in reset,
        and ``test=slots`` (5 cycles before, 60 after); both check that no
-       credit comes before the sweep ends and that the fabric holds four
+       credit comes before the sweep ends and that the fabric holds four.
+       In the four-state simulation of the top's synthesized netlist
+       (run 019), ``l2_fill_credit`` is high in exactly four of the 600
+       cycles after reset and never unknown.
      - In the RTL: the fill buffer owes its four credits from reset and
        pulses them, one a cycle, once the spine's sweep and all four
        partitions' ``evt_sweep_done`` pulses are in, about 268 cycles after
@@ -225,4 +256,5 @@ Findings from a second reading
        tag row, which frees tag SRAM cycles for the tag read-modify-write.
      - ``test=workload``, whose sustained stream drifts onto new lines
      - In the RTL. The workload run with line misses measured
-       ``lookups_per_cycle`` 0.992 on the RTL of e90397e. Covered.
+       ``lookups_per_cycle`` 0.992 on the RTL of e90397e and in runs 018
+       and 019. Covered.

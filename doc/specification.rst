@@ -1080,31 +1080,40 @@ above its driver, never across a clock gate. Raising whole buffer subtrees was
 tried and left out, because each raised buffer loaded the net above it and the
 tree swung further with every round. Six rounds at most are run.
 
-The top's tree starts at the south pin and treats the four partition clock
-pins as sinks. The tree builder reads each partition's clock-tree path from
-its timing view and delays the spine's registers to the partitions' inner
-registers, so each partition's port registers and the spine registers that
-face them are clocked together. The spine's SRAM hangs on the register tree.
+The top's tree starts at the south pin. The four partition clock pins and the
+spine's SRAM are taken off the clock net before the tree is built. The spine's
+registers get the tree builder's tree, and the SRAM is hung on its nearest
+ungated leaf. The partitions are fed by an H of nine placed ``BUFx12`` buffers,
+found from the pin and SRAM positions: a trunk from the foot up the spine to
+halfway between the two rows of partition pins, a north and a south branch of
+equal length, and a buffer beside each pin, so every copy sees the same cells
+and wires at every corner. The partition's timing view states only its
+earliest and latest register, and balancing to it left the spine 26 to 52 ps
+after the partitions' mean in run 019. The stage therefore reads the
+partitions' mean register arrival from their routed netlist and SPEF in a
+timer session of its own, and delay buffers at the root of the earlier tree
+bring the spine's mean to the partitions' mean.
 
 The partition's clock latency budget, which all four copies meet, is the
-insertion from its clock pin measured on the routed partition with extracted
-parasitics (late arrivals at SS with the 5% derate):
+insertion from its clock pin to every flop and SRAM clock pin, measured on the
+routed partition with extracted parasitics (late arrivals at SS with the 5%
+derate):
 
 .. list-table::
    :header-rows: 1
 
    * - segment
      - budget at SS
-     - measured
-   * - clock port to partition clock pins
-     - at most 260 ps
-     - 232.4 to 246.1 ps (top tree stage, estimated wires)
+     - measured (run 022)
    * - partition clock pin to flop or SRAM clock pin
-     - 220 to 310 ps
-     - 228.3 to 304.9 ps, mean 261.6 ps
+     - 240 to 300 ps, at most 60 ps apart
+     - 244.8 to 290.0 ps (45.2 ps), mean 265.6 ps; SRAMs 247.9 to 262.4 ps
+   * - clock port to partition clock pins
+     - equal for all four copies, within 5 ps
+     - given by flat timing of the top (section Figures)
    * - total, against the 595 ps limit
      - at most 570 ps
-     - at most 551.0 ps
+     - given by flat timing of the top
 
 The flops and clock buffers are LVT (named first), and clock wires are
 estimated on M5 with its own RC. Skew and insertion across both levels are
@@ -1190,13 +1199,25 @@ with the BUFx4_ASAP7_75t_R driver and a 10 fF load.
 Power
 =====
 
-The partition's grid has M1 and M2 rails and M5 straps across the SRAMs' M4
-supply pins, with its supply pins on M5. The top has M8 and M9 straps and
-stacks vias through M6 and M7 to the partitions' M5 pins and to the spine's
-own grid. The static IR drop limit of 3% per rail is shared out as 1.0% for
-the partition and 2.0% for the top, because the drops of the two levels add.
-The top's drop includes the partitions' current. Macro power is 1.5 mW per
-256x64, 1.0 mW per 256x32, 0.4 mW per 32x46 and 2.5 mW per 256x128.
+The partition's grid has M1 and M2 rails and M5 straps (0.12 um pairs at a
+5.4 um pitch, over the whole height) across the SRAMs' M4 supply pins, with
+its supply pins on M5. The static IR drop limit of 3% per rail is shared out
+as 1.0% for the partition and 2.0% for the top, because the drops of the two
+levels add. The top's drop includes the partitions' current. Macro power is
+1.5 mW per 256x64, 1.0 mW per 256x32, 0.4 mW per 32x46 and 2.5 mW per
+256x128.
+
+The top's grid has M9 straps (1.6 um) at a 10.8 um pitch over the whole die
+and M8 rows across the die. Sign-off's static IR check takes each partition's
+current at the middle and both ends of its M5 pins, and on the grid of run
+019 (M8 straps at 21.6 um) about 90% of the south partitions' drop lay in the
+M5 between those points and the nearest stack. The M8 rows therefore divide
+each partition into 16 equal spans from edge to edge, one on its middle, each
+row a VSS and a VDD strap of 0.48 um, 0.12 um apart. Every crossing of a row
+with a partition's M5 pin gets a stack through M6 and M7 with a 0.078 um cut
+pitch, which the deck's V6 spacing of 45 nm needs, and M6 landing shapes of
+0.444 um, under the 0.64 um maximum. With about 36 mW a partition, a stack
+carries about 0.2 mA.
 
 Cells are LVT, RVT and SLVT. SLVT is used only where repair needs it, at most
 32% of cells at each level. Hold buffers stay under 10% of cell area at each

@@ -18,3 +18,9 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 017,2026-12-23,sampler_partition,GDS,30.8,0,1.5,0,0,4696,,uncommitted,extracted parasitics in the flow's own session; insertion 228.3 to 304.9 ps; ECO stage stopped at GRT-0116 on a false hold picture and is left out
 018,2026-12-23,sampler_partition,sign-off,-15.2,-30.2,1.5,0,0,4644,32326,uncommitted,whole signoff run: every check passes but output_setup against the derived res_* budget (590 ps); IR 0.49%; power 35.8 mW
 019,2026-12-23,bohorok_tex,GDS and sign-off,-3.6,-4.9,-1.7,0,0,3319,22299,uncommitted,flat: setup -9.5 hold -21.6 SS / -11.9 FF insertion 530.4 skew 115.5; IR 4.85% VDD; first GDS streamed without RVT and SLVT cell views
+020,2026-12-23,bohorok_tex,hand-off views read back,-3.6,-4.6,-1.7,,,,,views of runs 017 and 019,top on partition Liberty matches sign-off; flat -9.5 at scan_out[7]; clk latency 468.9 SS 282.2 FF
+021,2026-12-23,sampler_partition,port budgets (flat),,,,,,,,views of runs 017 and 019,budgets from the flat routed top plus 20 ps; three inputs tighten
+022,2026-12-23,sampler_partition,GDS and sign-off,11.5,0,9.7,0,0,,,uncommitted,balanced tree 244.8 to 290.0 ps; sign-off fails clock slew at TT (128.4 ps on 15 pins) and record
+023,2026-12-23,bohorok_tex,GDS (preview sign-off only),-52.1,-1380.7,2.3,0,0,,,uncommitted,tree-stage skew 49.4 ps; second fresh global route lost setup; preview equiv rtl lvs drc pass
+024,2026-12-23,sampler_partition,ECO trial,6.6,0,1.5,,,,,on run 017,Vt swaps only; -8.9 to +6.6 ps
+025,2026-12-23,bohorok_tex,global route trial,2.8,0,-1.6,0,,,,on run 019,repair then fresh route; GRT-0228 not reproduced on the 56.75 um spine
