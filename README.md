@@ -17,11 +17,13 @@ north.
 ## Targets and results
 
 Figures name the run that produced them (`runs/`, table `runs/runs.csv`, sign-off figures in
-`runs/signoff.csv`). **The design is not signed off**: `signoff run` passes every check of the
-partition but one port budget, and leaves the top open on its IR drop, DRC in the grid's via
-stacks, small setup, hold and slew misses, and the scan rewiring of eight partition pins, all listed
-with figures in `signoff/pending`. Both levels pass LVS, gate-level simulation, coverage and
-mutants.
+`runs/signoff.csv`). **The design is not signed off.** The partition of run 022 passes every
+sign-off check but the clock slew at TT on one leaf of bank 1's fill queue (128.4 ps against
+60 ps) and the record of its figures. The top of run 023, built on that partition with the new
+grid, tree and scan stitching, ends at -52.1 ps of setup after extraction and has not been run
+through sign-off as a whole; its preview passed equiv, rtl, LVS and DRC. Open items with figures
+are in `signoff/pending`. The table below still holds the figures of runs 017 to 019 where no
+later run replaces them; runs 021 to 025 give the newer ones.
 
 | target | limit | measured | run |
 |---|---|---|---|
