@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 6
 PROJECT_DIR := $(CURDIR)
 BUILD := build
 PARTITION := $(BUILD)/sampler_partition

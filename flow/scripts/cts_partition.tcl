@@ -28,6 +28,48 @@ set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets
 
+# leaf buffers to their sinks
+# behind a clock gate the tree builder leaves a leaf buffer at its H-tree branch point: in run 022
+# the leaf of bank 1's fill-queue entry 1 stood 56 um from its 15 flops, which lie within 11 by
+# 11 um, and its wire gave 128 ps of clock slew at TT against sign-off's 60 ps. a leaf buffer
+# that drives only flops and stands more than 10 um from their centroid is moved to it; the long
+# wire is then on its input, which carries one load. the balance below then evens the delays.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set sx 0.0
+  set sy 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set count 0
+      break
+    }
+    lassign [$iterm getAvgXY] -> x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr count
+  }
+  if {!$count} continue
+  set cx [expr {round($sx / $count)}]
+  set cy [expr {round($sy / $count)}]
+  lassign [$inst getLocation] bx by
+  set master [$inst getMaster]
+  set bx [expr {$bx + [$master getWidth] / 2}]
+  set by [expr {$by + [$master getHeight] / 2}]
+  if {abs($cx - $bx) + abs($cy - $by) <= 10 * $dbu} continue
+  set nx [expr {min(max($cx - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set ny [expr {min(max($cy - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  puts "cts: leaf [$inst getName] moved [format %.1f [expr {double(abs($cx - $bx) + abs($cy - $by)) / $dbu}]] um to its $count flops"
+  $inst setLocation $nx $ny
+  $inst setPlacementStatus PLACED
+  incr moved_leaves
+}
+puts "cts: $moved_leaves leaf buffers moved to their flops"
+
 # memories
 # each memory clock pin gets a leaf buffer of its own, in the row nearest the pin, fed from the
 # net that feeds the nearest register leaf. a pin that faces the channel without rows is reached
