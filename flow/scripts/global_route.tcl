@@ -26,16 +26,20 @@ estimate_parasitics -global_routing
 timing_summary grt_before_repair
 
 # repair on global-route parasitics
-# the partition routes the nets that the repair touched incrementally. the top is routed afresh
-# after its repair, since its incremental route has stopped with GRT-0228 (an edge usage of 65535).
-# the new routes move the clock and data wires that the repair was judged on (the partition's
-# fast-corner hold went from +10 ps to -7.3 ps in one round), so a second round repairs on them.
-set incremental [expr {$design ne "bohorok_tex"}]
+# both levels route the nets that the repair touched incrementally, so that the wires of every
+# other net stay as the repair judged them. the top was routed afresh after its repair while its
+# incremental route stopped with GRT-0228 (an edge usage of 65535, on a 40.28 um spine); on the
+# 56.75 um spine it completes. a fresh route of the whole top after the second round moved the
+# wires of nets that no repair had touched: the long net from the shd_res_ready port at the top's
+# foot to the result collector, 148 um, went from 114 to 240 ps of slew, and setup from -7.7 to
+# -58.1 ps (run 023). at the top the repair also splits wires longer than 100 um, the limit that
+# placement keeps, since the repairs after it leave such wires behind.
+# a second round repairs on the routes of the first (the partition's fast-corner hold went from
+# +10 ps to -7.3 ps in one round).
+set max_wire [expr {$design eq "bohorok_tex" ? [list -max_wire_length 100] : {}}]
 for {set round 1} {$round <= 2} {incr round} {
-  if {$incremental} {
-    global_route -start_incremental
-  }
-  repair_design
+  global_route -start_incremental
+  repair_design {*}$max_wire
   repair_timing -setup -skip_last_gasp -verbose
   # hold buffers stay out of SLVT. 15 ps are kept, for the shift from global-route to extracted
   # parasitics (about 8 ps at FF on the partition) and the block's hold in flat timing.
@@ -44,11 +48,7 @@ for {set round 1} {$round <= 2} {incr round} {
   unset_dont_use *_ASAP7_75t_SL
   set_dont_use $base_dont_use
   detailed_placement
-  if {$incremental} {
-    global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
-  } else {
-    global_route -congestion_report_file $reports/grt_congestion_repaired.rpt -verbose
-  }
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
   estimate_parasitics -global_routing
   timing_summary grt_round_$round
 }
