@@ -251,6 +251,18 @@ views: $(PARTITION)/6_final.gds $(PARTITION)/sampler_partition.lef $(TOP)/6_fina
 	  done || exit 1; \
 	done
 
+# the hand-off views read back in fresh sta sessions, the top on the partition's Liberty views,
+# at SS and FF in both modes
+.PHONY: view-readback
+view-readback:
+	@status=0; \
+	for corner in slow fast; do for mode in func shift; do \
+	  mkdir -p $(BUILD)/readback; \
+	  env VIEWS=$(VIEWS) VIEW_CORNER=$$corner SIGNOFF_MODE=$$mode sta -no_init -no_splash -exit -threads $(NUM_CORES) \
+	    scripts/view_readback.tcl > $(BUILD)/readback/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep '^readback' $(BUILD)/readback/$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
 # checks
 # layout pictures
 # the routed partition and top are drawn into doc/images and committed

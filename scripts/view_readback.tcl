@@ -1,0 +1,65 @@
+# hand-off views read back as chip integration reads them
+# a fresh sta session reads the kit's Liberty at one corner, the top's memory, the partition's
+# Liberty view of that corner, the top's netlist and SPEF and the SDC view of one mode, all from
+# the views folder (make views), and times the top with the partitions as timing models.
+# VIEWS: the views folder; VIEW_CORNER: slow, fast or typical; SIGNOFF_MODE: func or shift.
+# any missing view, unlinked design or unread figure fails the session.
+set views $::env(VIEWS)
+set corner $::env(VIEW_CORNER)
+set mode $::env(SIGNOFF_MODE)
+set tag [dict get {slow SS fast FF typical TT} $corner]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+set files {}
+foreach vt {LVT RVT SLVT} {
+  lappend files $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+# the top's memory has a typical view only, as in the flow and in sign-off
+lappend files $platform/lib/NLDM/fakeram_256x128.lib
+set partition_lib $views/sampler_partition/sampler_partition_$corner.lib
+set netlist $views/bohorok_tex/bohorok_tex.v
+set spef $views/bohorok_tex/bohorok_tex.spef
+set sdc $views/bohorok_tex/bohorok_tex_$mode.sdc
+foreach file [concat $files [list $partition_lib $netlist $spef $sdc]] {
+  if {![file exists $file]} {
+    puts "readback: FAIL, missing $file"
+    exit 1
+  }
+}
+
+suppress_msg 1212
+foreach file $files {
+  read_liberty $file
+}
+read_liberty $partition_lib
+read_verilog $netlist
+if {![link_design bohorok_tex]} {
+  puts "readback: FAIL, bohorok_tex did not link"
+  exit 1
+}
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name == sampler_partition"]] != 4} {
+  puts "readback: FAIL, the top does not hold four sampler_partition timing models"
+  exit 1
+}
+read_spef $spef
+read_sdc $sdc
+puts "readback: [get_full_name [lindex [get_cells -filter "ref_name == sampler_partition"] 0]] and three more copies as timing models, mode $mode, corner $corner"
+
+foreach side {max min} word {setup hold} {
+  set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
+  if {![llength $paths]} {
+    puts "readback: FAIL, no $word path"
+    exit 1
+  }
+  set path [lindex $paths 0]
+  # slacks are in the Liberty's unit, ps
+  set slack [get_property $path slack]
+  puts [format "readback: %s worst %.1f ps, %s to %s" $word $slack \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+report_checks -path_delay max -sort_by_slack -group_path_count 1 -digits 1
+report_checks -path_delay min -sort_by_slack -group_path_count 1 -digits 1
