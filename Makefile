@@ -265,8 +265,10 @@ view-readback:
 
 # checks
 # layout pictures
-# the routed partition and top are drawn into doc/images and committed
-pictures: $(PARTITION)/6_final.odb $(TOP)/6_final.odb
+# the routed partition and top are drawn into doc/images and committed; the top's merged GDS too,
+# with the partitions' layout in it
+pictures: $(PARTITION)/6_final.odb $(TOP)/6_final.odb $(TOP)/6_final.gds
+	$${PYTHON_EXE:-python3} scripts/gds_picture.py $(TOP)/6_final.gds doc/images/bohorok_tex_layout.png 360
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PARTITION)/6_final.odb PICTURE_PNG=doc/images/sampler_partition_routed.png \
 	  PICTURE_WIDTH=360 PICTURE_WIRES=1 openroad -exit -no_init flow/scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP)/6_final.odb PICTURE_PNG=doc/images/bohorok_tex_routed.png \
