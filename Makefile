@@ -189,9 +189,9 @@ $(TOP)/4_cts.odb: $(TOP)/cts.hash $(TOP)/3_place.odb
 cts-top: $(TOP)/4_cts.odb
 
 $(TOP)/grt.hash: $(TOP)/4_cts.odb FORCE
-	$(call stamp,$(TOP)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
+	$(call stamp,$(TOP)/4_cts.odb flow/scripts/global_route_top.tcl flow/scripts/global_route.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
 $(TOP)/5_1_grt.odb: $(TOP)/grt.hash $(TOP)/4_cts.odb
-	$(call openroad_stage,bohorok_tex,global_route,$(TOP)/4_cts.odb)
+	$(call openroad_stage,bohorok_tex,global_route_top,$(TOP)/4_cts.odb)
 grt-top: $(TOP)/5_1_grt.odb
 
 $(TOP)/route.hash: $(TOP)/5_1_grt.odb FORCE
