@@ -208,9 +208,9 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.hash $(TOP)/5_2_route.odb
 eco-top: $(TOP)/5_3_eco.odb
 
 $(TOP)/final.hash: $(TOP)/5_3_eco.odb FORCE
-	$(call stamp,$(TOP)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
+	$(call stamp,$(TOP)/5_3_eco.odb flow/scripts/final_top.tcl flow/scripts/final.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
 $(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_3_eco.odb
-	$(call openroad_stage,bohorok_tex,final,$(TOP)/5_3_eco.odb)
+	$(call openroad_stage,bohorok_tex,final_top,$(TOP)/5_3_eco.odb)
 final-top: $(TOP)/6_final.odb
 
 # the partition's layout is merged in as a block
