@@ -9,6 +9,7 @@ bohorok_tex,exceptions,8
 bohorok_tex,hold_slack_ns,-0.001732
 bohorok_tex,max_delays_ns,10.8889
 bohorok_tex,period_ns,0.8889
+bohorok_tex,power_mw,151.088
 bohorok_tex,setup_slack_ns,-0.003609
 bohorok_tex,synth_cells,15585
 bohorok_tex,timed_endpoints,17898
