@@ -8,7 +8,7 @@ Every finding below was shown with a failing case, and the plan was fixed
 before the RTL was written. Testbench runs are named by their plusargs,
 Murphi models by their section of the document Protocol models, and flow runs
 by their number in the run table. Every testbench run named below passes in
-the sign-off of runs 018 and 019, on the RTL and in gate-level simulation of
+the sign-off of run 028, on the RTL and in gate-level simulation of
 both levels' synthesized and final netlists, and both models end with
 ``No error found.`` "Not covered yet" marks a check that has not been run.
 
@@ -202,13 +202,15 @@ Findings from a second reading
      - None needed in the design. The IR check loads each hardened partition
        with the power of its own run by default, so the top's drop includes
        the four partitions. This is confirmed at the first routed top.
-     - IR check of the routed top (``signoff run --only power,ir,levels``,
-       run 019). Its report says ``each sampler_partition counts with the
-       35.77 mW of its own run``, the check loads ``u_part_sw``,
-       ``u_part_nw``, ``u_part_se`` and ``u_part_ne`` with 0.03577 W each,
-       and its IR report gives ``Total power      : 1.55e-01 W``.
-     - Confirmed, and the top misses: ``drop/VDD: 4.8534 % (at most 2),
-       34 mV at u_part_se (187.17, 86.829)`` and 4.28% on VSS. Open.
+     - IR check of the routed top in the whole sign-off run of run 028
+       (``make signoff``). Its report says ``each sampler_partition counts
+       with the 34.72 mW of its own run``, and its IR report gives
+       ``Total power      : 1.51e-01 W``, the top's 151.1 mW with the four
+       copies in it.
+     - Confirmed, and the top passes: ``drop/VDD 0.98529 % (at most 2),
+       6.9 mV at u_part_nw (45.3, 266.349)`` and ``drop/VSS 0.95271 %``
+       (run 028); with the partition's 0.49% the sum is under 3%
+       (``make check-targets``, run 028). Covered.
    * - S2
      - Port budgets count from the mean clock arrival at the port registers,
        not from the ``clk`` pin. A neighbour whose registers are clocked
@@ -224,10 +226,11 @@ Findings from a second reading
        within 17.8 ps of their mean of 469.2 ps at SS, flat timing (runs 019
        and 020), and the latency that integration must allow for, measured
        in run 020 (Bohorok-TEX integration, section Clock delivery)
-     - In the constraints, the interface and the integration notes. On flat
-       timing the spine's registers are clocked at a mean of 500.4 ps and
-       the partitions' at 448.1 to 474.2 ps. Open on the 100 ps skew
-       limit.
+     - In the constraints, the interface and the integration notes. In
+       sign-off of run 028 the top's 1,088 port registers lie within 16.2 ps
+       of their mean of 452.0 ps at SS, and the partition's 516 within
+       27.9 ps of 246.7 ps; skew across both levels is given by flat timing
+       (run 028). Covered.
    * - S3
      - Fill credits pulsed right after reset are lost if the fabric leaves
        reset later than the unit. The fabric then never sends a fill beat,

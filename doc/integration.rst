@@ -6,10 +6,10 @@ Bohorok-TEX is handed to chip integration as one hard block, ``bohorok_tex``,
 which holds the spine and four copies of the hardened partition
 ``sampler_partition``. The chip places it from its LEF, connects 597 signal
 pins on its south edge and two supply nets on M9, and times it from its
-Liberty views or from its netlist and SPEF. The figures below come from the
-routed top of run 019, built on the partition of run 017, and from the
-reading of their views in run 020. The design is not signed off, so each
-figure names the run that made it and will be replaced by the next one.
+Liberty views or from its netlist and SPEF. The figures below come from
+``make signoff`` of run 028 and from the reading of its views
+(``make view-readback``, run 028). The partition is signed off there; the
+top is not (setup at SS misses by 12.7 ps), so each figure names its run.
 
 Views
 =====
@@ -46,22 +46,28 @@ only for flat timing.
      - the top's own nets, one extraction for every corner, because the kit
        has one set of extraction rules
    * - SDC
-     - ``bohorok_tex.sdc``
-     - constraints as the final stage wrote them
+     - ``bohorok_tex_func.sdc``, ``bohorok_tex_shift.sdc``
+     - constraints of each mode as sign-off reads them, written by
+       ``flow/scripts/mode_sdc.tcl`` on the final database
 
-The SDC view is the final stage's working set. It has no case analysis on
-``scan_en``, it is written for ``func`` only, and every port delay refers to
-one register's clock pin. Timed with it, the top's hold slack is 12.8 ps
-worse at SS and 6.6 ps worse at FF than with the mode's constraints
-(run 020). The mode's constraints are ``flow/bohorok_tex.sdc``, which needs
-the sign-off installation's ``sdc.tcl``, ``SIGNOFF_MODE`` set to the mode,
-and ``set ::clock_tree_built 1`` before it is read. Without that variable
-the port delays count from the clock edge at the pin, with no message.
+Each SDC view is ``flow/bohorok_tex.sdc`` read in its mode on the built tree
+and the extracted parasitics, and written out by OpenSTA with every port
+delay's reference register resolved, so that it needs neither the sign-off
+installation's ``sdc.tcl`` nor ``SIGNOFF_MODE`` nor ``::clock_tree_built``.
+``make view-readback`` reads these views as a new user would: in a fresh
+``sta`` session for each mode and for SS and FF, the top's netlist and SPEF
+with the partition's Liberty view of that corner and the mode's SDC view,
+and nothing from the build's stages. Its figures are in run 028.
+
+The mode's source constraints, ``flow/bohorok_tex.sdc``, need the sign-off
+installation's ``sdc.tcl``, ``SIGNOFF_MODE`` set to the mode, and
+``set ::clock_tree_built 1`` before they are read. Without that variable the
+port delays count from the clock edge at the pin, with no message.
 
 Outline and pins
 ================
 
-The block is 232.47 by 353.16 um (run 019). Its LEF obstructs M1 to M9 over the whole
+The block is 232.47 by 353.16 um (run 028). Its LEF obstructs M1 to M9 over the whole
 block but a margin of 1.08 um on the west and east sides and 1.06 um on the
 north side, so no chip wire can cross it. Inside, signals use M1 to M7 and
 the top's grid uses M8 and M9.
@@ -70,7 +76,8 @@ Every signal pin is on the south edge at the foot of the spine, between
 x = 88.860 and 143.628 um, alternately on M5 (299 pins, 24 by 192 nm) and M7
 (298 pins, 32 by 256 nm). The order is the shader core's pin order and is
 held from RTL freeze on. Bohorok-TEX pin order lists every pin with its layer
-and position. The LEF of run 019 matches it pin for pin (run 020). The groups
+and position. The layout of run 028 matches it pin for pin
+(``make check-targets``: 597 pins written, 597 in the layout, none moved). The groups
 lie from west to east as follows, every bus from bit 0 upward:
 
 .. list-table::
@@ -125,32 +132,31 @@ difference comes out of the neighbour's port budget. The same holds for
      - spread of the port registers
      - ``reg_clk`` latency
    * - SS
-     - 468.9 ps
-     - 17.8 ps over 1,087 registers
-     - 179.1 ps
+     - 452.0 ps
+     - 16.2 ps over 1,088 registers
+     - 178.5 ps (82 registers)
    * - TT
-     - 349.0 ps
-     - 14.3 ps
-     - 134.0 ps
+     - 339.6 ps
+     - 14.5 ps
+     - 133.3 ps
    * - FF
-     - 282.2 ps
-     - 12.3 ps
-     - 109.3 ps
+     - 276.2 ps
+     - 13.9 ps
+     - 108.4 ps
 
-The latency is the mean, over the top's registers on each clock, of the
-early and late arrival of the rising edge, which is the point that
-``at_mean_arrival`` gives the port delays. It was measured in ``sta`` on the
-netlist and SPEF of run 019 with the partition's Liberty views of run 017
-(run 020). The TT figures and the spreads are sign-off's port skew figures
-of run 019, whose SS and FF means agree within 0.3 ps. The four partition
-clock pins are reached at 197.1 to 222.7 ps at SS and 128.4 to 142.3 ps at FF
-(late arrivals, run 020).
+The latency is the mean, over the top's port registers on each clock, of
+the rising edge's arrival, which is the point that ``at_mean_arrival`` gives
+the port delays; the spread is the latest register's distance from it. Both
+are sign-off's port skew figures of run 028. The four partition clock pins
+are reached at 253.3 to 253.7 ps at SS at the tree stage (placement
+estimates, run 028); flat, the copies' registers sit at means of 472.3 to
+480.9 ps and the spine's at 483.1 ps (run 028).
 
-The latency at FF is 0.60 of that at SS. A neighbour's tree that scales
+The latency at FF is 0.61 of that at SS. A neighbour's tree that scales
 differently between the corners can match it at one corner only, and the
 difference at the other must be budgeted. A neighbour clocked earlier than
 stated takes that time from the hold margin of the block's inputs at FF,
-where ``l2_fill_data[206]`` is already 1.1 ps short (run 020). A chip timed
+where the block's worst hold slack is +5.0 ps (run 028). A chip timed
 on the Liberty views needs no separate figure, because the views carry the
 clock-tree path in their arcs.
 
@@ -203,8 +209,7 @@ synchronizers, so each is bounded to one ``clk`` period from the pin and has
 no hold check. Every functional output comes straight from a register, and
 the ``l2_fill_*`` inputs go into an input register with no logic in front of
 it.
-The slack left at the ports in ``func``, measured in run 020 on the views of
-run 019, is:
+The slack left at the ports in ``func``, from sign-off of run 028:
 
 .. list-table::
    :header-rows: 1
@@ -214,50 +219,36 @@ run 019, is:
      - setup at SS
      - hold at SS
      - hold at FF
-   * - shader inputs
-     - +17.1 ps
-     - +14.7 ps
-     - +1.3 ps
-   * - shader outputs
-     - +162.6 ps
-     - +225.0 ps
-     - +125.1 ps
-   * - L2 inputs
-     - -1.0 ps (``l2_req_ready``)
-     - +9.4 ps
-     - -1.1 ps (``l2_fill_data[206]``)
-   * - L2 outputs
-     - +83.4 ps
-     - +193.6 ps
-     - +97.5 ps
-   * - register port inputs
-     - +4,595.3 ps
-     - +73.1 ps
-     - +50.9 ps
-   * - register port outputs
-     - +4,686.7 ps
-     - +192.1 ps
-     - +95.5 ps
+   * - inputs
+     - -12.7 ps (``l2_req_ready``, the open setup miss)
+     - at least +19.6 ps, the block's worst hold
+     - at least +5.0 ps, the block's worst hold
+   * - outputs
+     - +53.4 ps (``l2_req_data[40]``)
+     - +178.6 ps (``reg_rdata[26]``)
+     - +95.9 ps (``scan_out[0]``)
 
 Supplies and power
 ==================
 
-``VDD`` and ``VSS`` are the only supply nets. In the LEF of run 019 each has
-11 straps on M9, 1.6 um wide and 21.6 um apart, running from y = 1.071 to
-352.089 um, with ``VDD`` at x = 8.08 + 21.6k um and ``VSS`` at
-x = 5.68 + 21.6k um (k = 0 to 10). The chip's grid must feed every strap along its length,
-because sign-off's IR check takes the whole strap as an ideal source.
+``VDD`` and ``VSS`` are the only supply nets. In the LEF of run 028 each has
+21 straps on M9, 1.6 um wide and 10.8 um apart, running from y = 1.071 to
+352.089 um, with ``VDD`` at x = 11.08 + 10.8k um and ``VSS`` at
+x = 5.68 + 10.8k um (k = 0 to 20). The chip's grid must feed every strap along
+its length, because sign-off's IR check takes the whole strap as an ideal
+source.
 
 At the sustained workload (``test=workload``, ``func``, TT) the block takes
-155.3 mW, of which 143.1 mW is the four partitions at the 35.77 mW of their
-own sign-off run (runs 019 and 018). That is 222 mA at 0.7 V.
+151.1 mW, of which 138.9 mW is the four partitions at the 34.72 mW of their
+own sign-off run (run 028). That is 216 mA at 0.7 V. These figures rest on the
+SRAMs' stated power and are estimates.
 
 The chip's static IR drop limit is 3% per rail. The block's sign-off shares
 it out as 2.0% for the top's grid and 1.0% for the partition's, each measured
 from ideal supplies at that level's pins, because the drops of the two levels
-add. The block therefore takes the whole 3%, and the chip's grid must
-deliver the supply at the M9 straps without a drop of its own. The measured
-drops exceed the share:
+add. The block therefore takes up to the whole 3%, and the chip's grid must
+deliver the supply at the M9 straps without a drop of its own. Measured in
+run 028:
 
 .. list-table::
    :header-rows: 1
@@ -266,22 +257,20 @@ drops exceed the share:
      - limit
      - VDD
      - VSS
-     - run
    * - ``sampler_partition``
      - 1.0%
      - 0.49%
      - 0.41%
-     - 018
-   * - ``bohorok_tex``
+   * - ``bohorok_tex``, with each copy at its own run's power
      - 2.0%
-     - 4.85% (34 mV at ``u_part_se``)
-     - 4.28% (30 mV at ``u_part_sw``)
-     - 019
+     - 0.99% (6.9 mV at ``u_part_nw``)
+     - 0.95% (6.7 mV at ``u_part_sw``)
    * - both levels
      - 3.0%
-     - 5.34%
-     - 4.69%
-     -
+     - 1.48%
+     - 1.36%
+
+The block takes 1.48% of the chip's 3%, which leaves 1.5% to the chip's grid.
 
 Resets
 ======
@@ -349,8 +338,8 @@ and reaches ``scan_out`` through a segment of spine flops. The chains are:
      - the ``reg_clk`` flops
 
 Every top chain shifts its data out true, not inverted. A full load of a
-core chain takes 3,258 cycles (32.6 us). The chain lengths will change with
-the next placement.
+core chain takes 3,258 cycles (32.6 us). Every chain shifted in the scan
+simulation of run 028's final netlists.
 
 Register port
 =============
@@ -386,9 +375,11 @@ Not checked
 ===========
 
 - The top's own Liberty views have not been read back in a chip-level
-  session. Run 020 read only the partition's views, at the top.
-- Timing in ``shift`` was not repeated in run 020, and no corner but SS and
-  FF was timed outside sign-off.
+  session; ``make view-readback`` reads the partition's views at the top.
+- ``make view-readback`` times SS and FF only; in ``shift`` its hold figures
+  differ from sign-off's (+35.7 against +19.6 ps at SS), which was not traced.
 - The SPEF is one extraction for every corner.
-- The block is not signed off. The top's DRC, IR drop, skew across levels
-  and small setup, hold and slew misses are open (runs 019 and 020).
+- The top is not signed off: setup at SS misses by 12.7 ps on three
+  registers behind ``l2_req_ready`` (run 028). The partition's ``fill_*``
+  budget of 380 ps is exceeded by 10.5 and 12.5 ps on the north copies in flat
+  timing, which still meets setup there.

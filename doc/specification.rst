@@ -1070,6 +1070,15 @@ that feeds the nearest ungated register leaf. The clock pin of bank 1 faces
 the bank channel, which has no rows, so its buffer stands in the row at the
 channel's mouth.
 
+Behind a clock gate the tree builder leaves its leaf buffers at the branch
+points of the gate's H-tree, not at their clusters: in run 022 the leaf of
+bank 1's fill-queue entry 1 stood 56 um from its 15 flops, and gave 128.4 ps
+of clock slew at TT against sign-off's 60 ps. A leaf buffer that drives only
+flops and stands more than 10 um from their centroid is therefore moved to
+it right after the tree is built, so that the long wire is on its input,
+which carries one load. Eight leaves move, and the slew at TT is 41.9 ps
+(run 026).
+
 The tree builder balances each clock gate's subtree on its own, which left
 the sinks of run 017 spread over 76.5 ps. The tree is therefore balanced
 after it is built, on placement parasitics at SS: it is walked from the root,
@@ -1104,16 +1113,21 @@ derate):
 
    * - segment
      - budget at SS
-     - measured (run 022)
+     - measured (run 028)
    * - partition clock pin to flop or SRAM clock pin
      - 240 to 300 ps, at most 60 ps apart
-     - 244.8 to 290.0 ps (45.2 ps), mean 265.6 ps; SRAMs 247.9 to 262.4 ps
+     - at the tree stage 261.5 to 302.4 ps (41.0 ps), mean 279.4 ps,
+       placement estimates; extracted, sign-off puts the port registers at a
+       mean of 246.7 ps within 27.9 ps
    * - clock port to partition clock pins
      - equal for all four copies, within 5 ps
-     - given by flat timing of the top (section Figures)
+     - 253.3 to 253.7 ps at the tree stage (placement estimates)
    * - total, against the 595 ps limit
      - at most 570 ps
-     - given by flat timing of the top
+     - flat, extracted: the copies' registers at 452.9 to 509.0 ps (means
+       472.3 ps ``u_part_ne``, 472.7 ps ``u_part_nw``, 479.7 ps
+       ``u_part_se``, 480.9 ps ``u_part_sw``, each 47.5 ps wide), the
+       spine's at 461.6 to 500.9 ps; insertion 509.0 ps, skew 56.1 ps
 
 The flops and clock buffers are LVT (named first), and clock wires are
 estimated on M5 with its own RC. Skew and insertion across both levels are
@@ -1158,38 +1172,57 @@ its sign-off configuration in ``func``, and stay fixed through closure. In
      - direction
      - flat need (run 021)
      - budget outside the partition
+     - each copy's need (run 028)
    * - ``lk_*``, ``ptw_rsp_*``, ``ptw_req_credit``
      - input
      - 407.3 ps
      - 430 ps
+     - sw 262.6, nw 399.2, se 233.2, ne 401.4 ps
    * - ``lk_credit``, ``ptw_req_*``
      - output
      - 239.0 ps
      - 340 ps
+     - sw 146.9, nw 226.8, se 148.3, ne 257.5 ps
    * - ``res_credit``, ``cfg_*``
      - input
      - 319.5 ps
      - 340 ps
+     - sw 260.4, nw 308.6, se 252.7, ne 305.2 ps
    * - ``res_*``, ``evt_*``
      - output
      - 463.1 ps
      - 590 ps
+     - sw 421.1, nw 371.6, se 446.7, ne 355.7 ps
    * - ``rst_n``
      - input
      - 238.8 ps
      - 260 ps
+     - sw 217.2, nw 234.5, se 216.5, ne 236.5 ps
    * - ``fill_*``, ``miss_credit``
      - input
      - 357.2 ps
      - 380 ps
+     - sw 294.7, nw 390.5, se 300.9, ne **392.5 ps**
    * - ``miss_*``
      - output
      - 396.3 ps
      - 470 ps
+     - sw 358.8, nw 317.4, se 398.7, ne 302.0 ps
    * - ``scan_*``
      - both
      - none (no function in ``func``)
      - 533.3 ps
+     - not measured
+
+Each copy's need in run 028 is measured by ``scripts/port_budgets.tcl`` on
+the routed design of run 028, linked flat at SS in ``func``. The ``fill_*``
+inputs of the two north copies need 390.5 and 392.5 ps, 10.5 and 12.5 ps more
+than their budget: the spine's fill registers stand at the foot, about 180 um
+from the north copies' pins. The partition's own paths from those pins have
+enough slack that flat timing meets setup there (+256.8 ps or more into each
+north copy, run 028), but the budget no longer holds for them and must be
+raised to 420 ps, with the partition closed against it, in the next
+partition run.
 
 Every port is registered inside the partition behind a port buffer, so the
 590 ps outside ``res_*`` still leaves 888.9 - 590 - 27 = 272 ps for the

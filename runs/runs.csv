@@ -24,3 +24,7 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 023,2026-12-23,bohorok_tex,GDS (preview sign-off only),-52.1,-1380.7,2.3,0,0,,,uncommitted,tree-stage skew 49.4 ps; second fresh global route lost setup; preview equiv rtl lvs drc pass
 024,2026-12-23,sampler_partition,ECO trial,6.6,0,1.5,,,,,on run 017,Vt swaps only; -8.9 to +6.6 ps
 025,2026-12-23,bohorok_tex,global route trial,2.8,0,-1.6,0,,,,on run 019,repair then fresh route; GRT-0228 not reproduced on the 56.75 um spine
+026,2026-12-23,sampler_partition,GDS and sign-off,1.3,0,3.2,0,0,4701.6,33585,04a7dc0,leaf buffers moved onto their flops; clock slew at TT 128.4 to 41.9 ps; SIGNOFF PASS with --record
+027,2026-12-23,bohorok_tex,global route trials to final,2.4,0,8.5,0,0,,,on run 023,incremental repair at the top and 100 um wire split; outside the build
+028,2026-12-23,both,make signoff,-12.7,-18.8,5.0,0,0,3357.5,22539,31873eb,partition SIGNOFF PASS; top SIGNOFF OPEN on setup; flat skew 56.1 ps; IR 1.48% summed; hold buffers 10.28% in the partition
+029,2026-12-23,bohorok_tex,useful-skew trial,0.4,0,5.3,,,,,on run 028,two clock buffers to RVT in a session; not in the flow

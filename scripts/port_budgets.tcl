@@ -168,6 +168,7 @@ foreach {name patterns} {
   south {fill_valid fill_id* fill_beat* fill_data* miss_credit miss_valid miss_data*}
 } {
   set worst [dict create]
+  set per_copy [dict create]
   foreach copy $copies {
     set reference [dict get $references $copy]
     foreach pattern $patterns {
@@ -195,6 +196,9 @@ foreach {name patterns} {
         if {![dict exists $worst $kind] || $outside > [lindex [dict get $worst $kind] 0]} {
           dict set worst $kind [list $outside [get_full_name $pin] $slack]
         }
+        if {![dict exists $per_copy "$copy $kind"] || $outside > [dict get $per_copy "$copy $kind"]} {
+          dict set per_copy "$copy $kind" $outside
+        }
         if {$early_outside ne "" && (![dict exists $worst early] || $early_outside < [lindex [dict get $worst early] 0])} {
           dict set worst early [list $early_outside [get_full_name $pin] $slack]
         }
@@ -206,6 +210,14 @@ foreach {name patterns} {
     lassign [dict get $worst $kind] value pin slack
     set budget [expr {10.0 * ceil(($value + $margin) / 10.0)}]
     puts [format "budget: %-6s %-6s measured %6.1f ps at %s (top slack %.1f ps), budget %.0f ps" $name $kind $value $pin $slack $budget]
+    # each copy's own need, for the budget table's measured column
+    set figures {}
+    foreach copy $copies {
+      if {[dict exists $per_copy "$copy $kind"]} {
+        lappend figures "$copy [format %.1f [dict get $per_copy "$copy $kind"]]"
+      }
+    }
+    puts "budget: $name $kind by copy: [join $figures {, }] ps"
   }
   if {[dict exists $worst early]} {
     lassign [dict get $worst early] value pin slack
