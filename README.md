@@ -67,8 +67,8 @@ the timing and power figures are estimates.
 Release 1.0 is the commit that lands this README; its flow and sign-off configuration are those
 that run 028 ran (31873eb, with the recorded figures of 4d59732). It is not a signed-off release.
 `signoff run --release` on run 028's build gives `SIGNOFF PASS sampler_partition`; at the top it
-fails `slack` (under `--release` the pending setup row counts as a failure), and its DRC and
-mutant checks had not finished when this README was written. Closed in it: the partition (SIGNOFF PASS),
+gives `SIGNOFF FAIL bohorok_tex: 29 passed; failed: slack` (under `--release` the pending setup
+row counts as a failure). Closed in it: the partition (SIGNOFF PASS),
 the top's IR drop, DRC, clock skew across levels, slew, equivalence and levels; open: the top's
 setup at SS (-12.7 ps) and the partition's hold-buffer share (10.28%).
 
