@@ -316,7 +316,11 @@ repair_timing -setup -skip_last_gasp -verbose
 
 # hold repair
 # hold buffers stay out of SLVT, and a margin is left for the block's hold in flat timing
+# the kit's delay cells (HB1xp67 to HB4xp67) give a hold path more delay for their area than
+# a buffer; the platform's *xp* pattern bars them everywhere else (run 028: buffers alone took
+# 10.28% of the partition's cell area against the 10% target)
 set_dont_use *_ASAP7_75t_SL
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 repair_timing -hold -hold_margin 10 -verbose
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $base_dont_use
