@@ -33,6 +33,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # back, the routed partition shows 347 faults to the router's own check that its GDS does not, and
 # the router does not clear them in place. so setup is repaired by swaps toward SLVT and hold by
 # swaps toward RVT, and a miss that needs a buffer or a resize is left to the earlier stages.
+# after a swap the timer's slacks at pins and its worst and total slack can go stale while the
+# paths that it reports stay right: on the partition's tree-stage database with estimated
+# parasitics, 35 swaps left a worst slack of -984 ps and a total of -220,778 ps against +26.1 ps
+# and 0 from report_checks, and both agreed again once the delays were invalidated. every swap
+# therefore invalidates the delays, and the next query times the design afresh. on extracted
+# parasitics a swap and its reversal give back the same slacks (seen on the routed partition).
 proc flavour_swap {inst direction} {
   set master [$inst getMaster]
   if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base flavour]} {
@@ -48,12 +54,13 @@ proc flavour_swap {inst direction} {
     return 0
   }
   $inst swapMaster $other
+  sta::delays_invalid
   return 1
 }
 # the cells on the data part of each failing path, launch flop first and capture flop left out
-proc path_cells {side count} {
+proc path_cells {side count {slack_max 0}} {
   set found {}
-  foreach end [find_timing_paths -path_delay $side -group_path_count $count -sort_by_slack -slack_max 0] {
+  foreach end [find_timing_paths -path_delay $side -group_path_count $count -sort_by_slack -slack_max $slack_max] {
     set names {}
     foreach point [lrange [get_property $end points] 0 end-1] {
       set pin [get_property $point pin]
@@ -81,12 +88,15 @@ foreach inst [$block getInsts] {
 }
 
 # setup
-# each round takes the worst setup paths at SS and speeds up one data cell of each whose worst
-# hold slack stays above 10 ps. the resizer's own Vt swap stops with a segmentation fault on
-# extracted parasitics here, so the swaps are made directly.
+# each round takes the setup paths at SS with less than the margin and speeds up one data cell of
+# each whose worst hold slack stays above 10 ps. the resizer's own Vt swap stops with a
+# segmentation fault on extracted parasitics here, so the swaps are made directly. the margin
+# covers the difference between this stage's extraction and sign-off's: in run 028 sign-off read
+# the top's worst setup path 3.2 ps worse than the final stage did.
+set setup_margin 5.0
 set setup_swaps 0
 for {set round 1} {$round <= 6} {incr round} {
-  set candidates [path_cells max 200]
+  set candidates [path_cells max 200 $setup_margin]
   if {![llength $candidates]} break
   set changed 0
   set done {}
@@ -106,6 +116,164 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   puts "eco: setup round $round, [llength $candidates] paths, $changed cells sped up"
   incr setup_swaps $changed
+  if {!$changed} break
+}
+
+# useful skew at the capture registers
+# a setup path that still lacks the margin after the data swaps ends on a register whose clock
+# arrives early: in run 028 the top's three worst endpoints (from the l2_req_ready input to
+# u_l2_miss_arbiter/count[6] and its neighbours) sat on a leaf clocked 40 ps before the spine's
+# mean, with every data cell already SLVT. the clock buffer that drives the register is swapped one
+# threshold voltage slower, and then the buffer that drives it, each kept only if the worst setup
+# slack does not fall, the sum by which the endpoints under the margin miss it falls, and the hold slack of every register below
+# the buffer stays at 10 ps or more (or where it was, if lower) at SS and FF. a branch that clocks a
+# partition is never changed. the swap moves no pin and needs no new wire.
+proc clock_pin_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK clk}} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {[$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {A CLK}} {
+        return $net
+      }
+    }
+  }
+  return "NULL"
+}
+# the registers and memories below a clock cell, through buffers, inverters and clock gates. a
+# partition among them, whose registers this stage does not see, raises an error.
+proc clock_sinks {inst} {
+  set sinks {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set sink [$load getInst]
+      set master [$sink getMaster]
+      if {[$master getName] eq "sampler_partition"} {
+        error "[$inst getName] clocks the partition [$sink getName]"
+      }
+      if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
+        lappend sinks {*}[clock_sinks $sink]
+        if {[string match ICG* [$master getName]]} {
+          lappend sinks $sink
+        }
+      } else {
+        lappend sinks $sink
+      }
+    }
+  }
+  return $sinks
+}
+# a sink that the timer does not find counts as a hold miss, so that its branch stays as it is
+proc sinks_hold {sinks} {
+  set worst 1e9
+  foreach inst $sinks {
+    set cell [get_cells -quiet [$inst getName]]
+    if {[llength $cell] != 1} {
+      puts "eco: [$inst getName] not found by the timer"
+      return -1e9
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+# worst setup slack, and the sum by which the endpoints under the margin fall short of it
+proc slack_text {slack} {
+  return [expr {$slack >= 1e8 ? "none under the margin" : [format "%.1f ps" $slack]}]
+}
+proc setup_standing {margin} {
+  set worst 1e9
+  set shortfall 0.0
+  foreach end [find_timing_paths -path_delay max -group_path_count 2000 -sort_by_slack -slack_max $margin] {
+    set slack [get_property $end slack]
+    set worst [expr {min($worst, $slack)}]
+    set shortfall [expr {$shortfall + $margin - $slack}]
+  }
+  return [list $worst $shortfall]
+}
+set skew_swaps {}
+set tried {}
+for {set round 1} {$round <= 10} {incr round} {
+  # the timer frees its path ends on the next query, so only the end pins are kept
+  set end_pins {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 50 -sort_by_slack -slack_max $setup_margin] {
+    lappend end_pins [get_property $end endpoint]
+  }
+  if {![llength $end_pins]} break
+  set changed 0
+  foreach pin $end_pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell]} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_iterm [clock_pin_iterm $inst]
+    if {$clock_iterm eq ""} {
+      puts "eco: [get_full_name $pin] has no clock pin, left"
+      continue
+    }
+    # up to three clock cells above the register, nearest first
+    set driver [net_driver [$clock_iterm getNet]]
+    for {set level 0} {$level < 3 && $driver ne ""} {incr level} {
+      set name [$driver getName]
+      if {$name ni $tried && ![regexp {_ASAP7_75t_(L|SL)$} [[$driver getMaster] getName]]} {
+        puts "eco: clock cell $name is [[$driver getMaster] getName], left"
+        lappend tried $name
+      }
+      if {$name ni $tried} {
+        lappend tried $name
+        if {[catch {clock_sinks $driver} sinks]} {
+          puts "eco: $sinks, left"
+          break
+        }
+        if {![llength $sinks]} {
+          puts "eco: clock cell $name clocks no register, left"
+          break
+        }
+        lassign [setup_standing $setup_margin] wns_before short_before
+        set hold_before [sinks_hold $sinks]
+        set master_before [$driver getMaster]
+        if {![flavour_swap $driver slower]} break
+        lassign [setup_standing $setup_margin] wns_after short_after
+        set hold_after [sinks_hold $sinks]
+        if {$wns_after >= $wns_before - 0.05 && $short_after < $short_before - 0.1 && $hold_after >= min(10.0, $hold_before)} {
+          puts [format "eco: clock cell %s slowed to %s: worst setup %s -> %s, shortfall to the margin %.1f -> %.1f ps, hold below it %.1f -> %.1f ps (%d registers)" \
+            $name [[$driver getMaster] getName] [slack_text $wns_before] [slack_text $wns_after] $short_before $short_after $hold_before $hold_after [llength $sinks]]
+          lappend skew_swaps $name
+          incr changed
+          break
+        }
+        puts [format "eco: clock cell %s kept: slower it gives worst setup %s -> %s, shortfall %.1f -> %.1f ps, hold below it %.1f -> %.1f ps" \
+          $name [slack_text $wns_before] [slack_text $wns_after] $short_before $short_after $hold_before $hold_after]
+        $driver swapMaster $master_before
+        sta::delays_invalid
+      }
+      set driver [net_driver [input_net $driver]]
+    }
+  }
+  puts "eco: useful-skew round $round, [llength $end_pins] paths, $changed clock cells slowed"
   if {!$changed} break
 }
 
@@ -159,7 +327,7 @@ foreach inst [$block getInsts] {
 if {[dict size $cells_before] != [llength [$block getInsts]]} {
   error "the repair removed cells"
 }
-puts "eco: $swaps cells swapped to another threshold voltage, $setup_swaps for setup and $hold_swaps for hold"
+puts "eco: $swaps cells swapped to another threshold voltage, $setup_swaps for setup, [llength $skew_swaps] clock cells for useful skew and $hold_swaps for hold"
 
 write_db $::env(STAGE_OUT)
 
