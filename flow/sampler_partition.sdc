@@ -52,12 +52,13 @@ set_load 10 [all_outputs]
 # they count from the mean clock arrival at this partition's registers, outside the partition.
 # each is the top's flat need on the routed top of run 019 (scripts/port_budgets.tcl) plus a
 # 20 ps margin, rounded up to 10 ps, and never below the budget that the partition was first
-# closed against. at the top the spine registers that face a partition are clocked at that same
+# closed against. the south inputs (fill_*, miss_credit) rose from 380 to 420 ps after run 028,
+# where the north copies' fill pins needed 390.5 and 392.5 ps flat (plus 20 ps, rounded up). at the top the spine registers that face a partition are clocked at that same
 # arrival, so any difference between the two arrivals comes straight off these budgets. in shift
 # every port has 6 ns.
 set outside [at_mean_arrival clk]
 if {$mode eq "func"} {
-  set budgets {north_in 430 north_out 340 middle_in 340 middle_out 590 reset 260 south_in 380 south_out 470 scan 533.3}
+  set budgets {north_in 430 north_out 340 middle_in 340 middle_out 590 reset 260 south_in 420 south_out 470 scan 533.3}
 } else {
   set budgets {north_in 6000 north_out 6000 middle_in 6000 middle_out 6000 reset 6000 south_in 6000 south_out 6000 scan 6000}
 }
