@@ -26,10 +26,11 @@ estimate_parasitics -global_routing
 timing_summary grt_before_repair
 
 # repair on global-route parasitics
-# both levels route the nets that the repair touched incrementally, so that the wires of every
-# other net stay as the repair judged them. the top was routed afresh after its repair while its
-# incremental route stopped with GRT-0228 (an edge usage of 65535, on a 40.28 um spine); on the
-# 56.75 um spine it completes. a fresh route of the whole top after the second round moved the
+# the partition routes the nets that the repair touched incrementally, so that the wires of every
+# other net stay as the repair judged them. the top's stage runs this script through
+# global_route_top.tcl, which routes the whole top afresh in place of the incremental session,
+# since that session stopped with GRT-0228 (an edge usage of 65535) at the top on two
+# floorplans (runs 016 and 028). a fresh route of the whole top after the second round moved the
 # wires of nets that no repair had touched: the long net from the shd_res_ready port at the top's
 # foot to the result collector, 148 um, went from 114 to 240 ps of slew, and setup from -7.7 to
 # -58.1 ps (run 023). at the top the repair also splits wires longer than 100 um, the limit that
@@ -41,14 +42,17 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   repair_design {*}$max_wire
   repair_timing -setup -skip_last_gasp -verbose
-  # hold buffers stay out of SLVT. 15 ps are kept, for the shift from global-route to extracted
-  # parasitics (about 8 ps at FF on the partition) and the block's hold in flat timing.
+  # hold buffers stay out of SLVT. a margin is kept for the shift from global-route to extracted
+  # parasitics (about 5 ps at FF on the partition) and the block's hold in flat timing: 15 ps at
+  # the top, whose worst hold at FF ended at +4.4 ps with it, and 12 ps in the partition, whose
+  # worst hold at FF ended at +10.4 ps in sign-off with 15 ps while its hold buffers took 10.04%
+  # of its cell area (run 030, against the 10% target).
   # the kit's delay cells (HB1xp67 to HB4xp67) give a hold path more delay for their area than
   # a buffer; the platform's *xp* pattern bars them everywhere else (run 028: buffers alone took
   # 10.28% of the partition's cell area against the 10% target)
   set_dont_use *_ASAP7_75t_SL
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-  repair_timing -hold -hold_margin 15 -verbose
+  repair_timing -hold -hold_margin [expr {$design eq "bohorok_tex" ? 15 : 12}] -verbose
   unset_dont_use *_ASAP7_75t_SL
   set_dont_use $base_dont_use
   detailed_placement
