@@ -1162,8 +1162,10 @@ hold when the top clocks its facing registers at the partition's mean arrival,
 whatever the two trees' offset in a given run. The budget is the larger of the
 need plus 20 ps, rounded up to 10 ps, and the budget the partition was first
 closed against. The budgets are the partition's constraints and the limits of
-its sign-off configuration in ``func``, and stay fixed through closure. In
-``shift`` every partition port has 6 ns.
+its sign-off configuration in ``func``, and stay fixed through closure, with
+one exception: the south inputs rose from 380 to 420 ps after run 028, where
+the north copies' ``fill_*`` pins needed 390.5 and 392.5 ps flat (the need
+plus 20 ps, rounded up to 10 ps). In ``shift`` every partition port has 6 ns.
 
 .. list-table::
    :header-rows: 1

@@ -47,6 +47,16 @@ if {[llength [get_cells -quiet -hierarchical -filter "ref_name == sampler_partit
 }
 read_spef $spef
 read_sdc $sdc
+# shift holds scan_en at 1, and a clock gate whose SE is held at 1 passes no rising edge in this
+# timer, so the registers behind every clock gate would go untimed (sign-off times them; run 030:
+# the worst shift hold read +37.6 ps at SS against sign-off's +17.3 ps, with the capturing register
+# of sign-off's worst path unclocked). as in
+# flat timing, scan_en is left free in shift: every gated register is then timed, with the
+# functional paths as well at the shift period.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  puts "readback: scan_en left free in shift, so that the registers behind clock gates are timed"
+}
 puts "readback: [get_full_name [lindex [get_cells -filter "ref_name == sampler_partition"] 0]] and three more copies as timing models, mode $mode, corner $corner"
 
 foreach side {max min} word {setup hold} {
