@@ -105,3 +105,15 @@ than the flow (-1.2 ps against 0.0 ps), which the 5 ps margin covers.
 The partition's south input budget (``fill_*``, ``miss_credit``) went from 380 to 420 ps in the
 same commits (run 028 measured 390.5 and 392.5 ps into the north copies), so run 031's
 partition differs from this one in its constraints as well.
+
+View read-back in shift
+-----------------------
+
+``make view-readback`` on this build's views read the worst shift hold as +37.6 ps at SS, where
+sign-off gives +17.3 ps (``u_result_collector/tail[5]`` to
+``u_result_collector/g_buffer[2].entries[127]``, ``SI``). In the read-back session that path is
+unconstrained: its capturing register sits behind a clock gate, the shift view holds
+``scan_en``, and with it the gate's ``SE``, at 1, and this timer passes no rising edge through a
+clock gate whose ``SE`` is held at 1. Flat timing already leaves ``scan_en`` free in shift for
+that reason; the read-back now does the same, and gives +17.3 ps at SS and +4.4 ps at FF in
+shift, as sign-off does.
