@@ -2,15 +2,16 @@
 Bohorok-TEX design review
 =========================
 
-The architecture plan was reviewed against the statement of work before design work
-started, by working concrete cases through it and recomputing its budgets.
-Every finding below was shown with a failing case, and the plan was fixed
-before the RTL was written. Testbench runs are named by their plusargs,
-Murphi models by their section of the document Protocol models, and flow runs
-by their number in the run table. Every testbench run named below passes in
-the sign-off of run 028, on the RTL and in gate-level simulation of
-both levels' synthesized and final netlists, and both models end with
-``No error found.`` "Not covered yet" marks a check that has not been run.
+The architecture plan was reviewed against the statement of work before
+design work started, by working concrete cases through it and recomputing
+its budgets. Every finding below was shown with a failing case, and the plan
+was fixed before the RTL was written. Testbench runs are named by their
+plusargs, Murphi models by their section of the document Protocol models,
+and flow runs by their number in the run table. Every testbench run named
+below passes in the sign-off of run 031, on the RTL and in gate-level
+simulation of both levels' synthesized and final netlists, and both models
+end with ``No error found.`` "Not covered yet" marks a check that has not
+been run.
 
 Findings on the plan
 ====================
@@ -139,9 +140,10 @@ Findings on the plan
      - runs 008 and 017 (the routed partition's tree reaches its flops and
        SRAMs 228.3 to 304.9 ps after its pin at SS), runs 013 and 019 (the
        routed top reaches the partition pins at 197.1 to 222.7 ps, measured
-       in run 020), and flat timing of run 019, where the insertion of
-       530.4 ps meets the 595 ps limit and the skew of 115.5 ps misses the
-       100 ps limit. The skew is open.
+       in run 020), and flat timing. In run 019 the insertion of 530.4 ps
+       met the 595 ps limit and the skew of 115.5 ps missed the 100 ps
+       limit. In run 031 the insertion is 508.0 ps and the skew 57.8 ps,
+       both within their limits.
    * - R12
      - About 600 top pins at two-track spacing on M5 need 58 um, more than
        the 56 um spine foot.
@@ -202,15 +204,15 @@ Findings from a second reading
      - None needed in the design. The IR check loads each hardened partition
        with the power of its own run by default, so the top's drop includes
        the four partitions. This is confirmed at the first routed top.
-     - IR check of the routed top in the whole sign-off run of run 028
+     - IR check of the routed top in the whole sign-off run of run 031
        (``make signoff``). Its report says ``each sampler_partition counts
-       with the 34.72 mW of its own run``, and its IR report gives
-       ``Total power      : 1.51e-01 W``, the top's 151.1 mW with the four
+       with the 34.61 mW of its own run``, and its IR report gives
+       ``Total power      : 1.50e-01 W``, the top's 150.4 mW with the four
        copies in it.
-     - Confirmed, and the top passes: ``drop/VDD 0.98529 % (at most 2),
-       6.9 mV at u_part_nw (45.3, 266.349)`` and ``drop/VSS 0.95271 %``
-       (run 028); with the partition's 0.49% the sum is under 3%
-       (``make check-targets``, run 028). Covered.
+     - Confirmed, and the top passes: ``drop/VDD 0.98214 % (at most 2),
+       6.87 mV at u_part_nw (45.3, 266.349)`` and ``drop/VSS 0.94971 %``
+       (run 031). With the partition's 0.49% the sum is 1.47%, under 3%
+       (``make check-targets``, run 031). Covered.
    * - S2
      - Port budgets count from the mean clock arrival at the port registers,
        not from the ``clk`` pin. A neighbour whose registers are clocked
@@ -227,10 +229,10 @@ Findings from a second reading
        and 020), and the latency that integration must allow for, measured
        in run 020 (Bohorok-TEX integration, section Clock delivery)
      - In the constraints, the interface and the integration notes. In
-       sign-off of run 028 the top's 1,088 port registers lie within 16.2 ps
-       of their mean of 452.0 ps at SS, and the partition's 516 within
-       27.9 ps of 246.7 ps; skew across both levels is given by flat timing
-       (run 028). Covered.
+       sign-off of run 031 the top's 1,088 port registers lie within 16.3 ps
+       of their mean of 458.1 ps at SS, and the partition's 516 within
+       21.0 ps of 246.8 ps. Flat timing gives 57.8 ps of skew across both
+       levels (run 031). Covered.
    * - S3
      - Fill credits pulsed right after reset are lost if the fabric leaves
        reset later than the unit. The fabric then never sends a fill beat,

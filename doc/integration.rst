@@ -6,10 +6,9 @@ Bohorok-TEX is handed to chip integration as one hard block, ``bohorok_tex``,
 which holds the spine and four copies of the hardened partition
 ``sampler_partition``. The chip places it from its LEF, connects 597 signal
 pins on its south edge and two supply nets on M9, and times it from its
-Liberty views or from its netlist and SPEF. The figures below come from
-``make signoff`` of run 028 and from the reading of its views
-(``make view-readback``, run 028). The partition is signed off there; the
-top is not (setup at SS misses by 12.7 ps), so each figure names its run.
+Liberty views or from its netlist and SPEF. Both levels are signed off in
+run 031, and the figures below come from ``make signoff`` of that run and
+from the reading of its views (``make view-readback``, run 031).
 
 Views
 =====
@@ -57,7 +56,16 @@ installation's ``sdc.tcl`` nor ``SIGNOFF_MODE`` nor ``::clock_tree_built``.
 ``make view-readback`` reads these views as a new user would: in a fresh
 ``sta`` session for each mode and for SS and FF, the top's netlist and SPEF
 with the partition's Liberty view of that corner and the mode's SDC view,
-and nothing from the build's stages. Its figures are in run 028.
+and nothing from the build's stages. In ``shift`` it leaves ``scan_en`` free,
+because OpenSTA passes no clock edge through a clock gate whose ``SE`` input
+is held at 1, and the registers behind the gates would go untimed.
+
+On the views of run 031 the read-back gives sign-off's worst slacks in
+``func``: setup +4.2 ps and hold +24.6 ps at SS, setup +143.8 ps and hold
++6.3 ps at FF. In ``shift`` the worst hold at FF is +6.3 ps, as in sign-off.
+At SS it is +21.4 ps, from the ``scan_en`` input to the ``SE`` pin of
+``u_fill_return/buffer[313]``. Sign-off holds ``scan_en`` constant and does
+not time that path, and its own worst shift hold at SS is +24.6 ps.
 
 The mode's source constraints, ``flow/bohorok_tex.sdc``, need the sign-off
 installation's ``sdc.tcl``, ``SIGNOFF_MODE`` set to the mode, and
@@ -67,18 +75,18 @@ port delays count from the clock edge at the pin, with no message.
 Outline and pins
 ================
 
-The block is 232.47 by 353.16 um (run 028). Its LEF obstructs M1 to M9 over the whole
-block but a margin of 1.08 um on the west and east sides and 1.06 um on the
-north side, so no chip wire can cross it. Inside, signals use M1 to M7 and
-the top's grid uses M8 and M9.
+The block is 232.47 by 353.16 um (run 031). Its LEF obstructs M1 to M9 over
+the whole block but a margin of 1.08 um on the west and east sides and
+1.06 um on the north side, so no chip wire can cross it. Inside, signals
+use M1 to M7 and the top's grid uses M8 and M9.
 
 Every signal pin is on the south edge at the foot of the spine, between
 x = 88.860 and 143.628 um, alternately on M5 (299 pins, 24 by 192 nm) and M7
 (298 pins, 32 by 256 nm). The order is the shader core's pin order and is
 held from RTL freeze on. Bohorok-TEX pin order lists every pin with its layer
-and position. The layout of run 028 matches it pin for pin
-(``make check-targets``: 597 pins written, 597 in the layout, none moved). The groups
-lie from west to east as follows, every bus from bit 0 upward:
+and position. The layout of run 031 matches it pin for pin
+(``make check-targets``: 597 pins written, 597 in the layout, none moved).
+The groups lie from west to east as follows, every bus from bit 0 upward:
 
 .. list-table::
    :header-rows: 1
@@ -125,38 +133,42 @@ difference comes out of the neighbour's port budget. The same holds for
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 24 30 34
+   :widths: 12 20 28 20 20
 
    * - corner
      - ``clk`` latency
-     - spread of the port registers
+     - ``clk`` spread
      - ``reg_clk`` latency
+     - ``reg_clk`` spread
    * - SS
-     - 452.0 ps
-     - 16.2 ps over 1,088 registers
-     - 178.5 ps (82 registers)
+     - 458.1 ps
+     - 16.3 ps over 1,088 registers
+     - 176.6 ps
+     - 12.0 ps over 82 registers
    * - TT
-     - 339.6 ps
-     - 14.5 ps
-     - 133.3 ps
+     - 345.8 ps
+     - 14.2 ps
+     - 131.9 ps
+     - 9.2 ps
    * - FF
-     - 276.2 ps
-     - 13.9 ps
-     - 108.4 ps
+     - 282.3 ps
+     - 13.4 ps
+     - 107.3 ps
+     - 7.6 ps
 
 The latency is the mean, over the top's port registers on each clock, of
 the rising edge's arrival, which is the point that ``at_mean_arrival`` gives
 the port delays; the spread is the latest register's distance from it. Both
-are sign-off's port skew figures of run 028. The four partition clock pins
-are reached at 253.3 to 253.7 ps at SS at the tree stage (placement
-estimates, run 028); flat, the copies' registers sit at means of 472.3 to
-480.9 ps and the spine's at 483.1 ps (run 028).
+are sign-off's port skew figures of run 031. The four partition clock pins
+are reached at 253.2 to 253.7 ps at SS at the tree stage (placement
+estimates, run 031). In flat timing the copies' registers sit at means of
+468.6 to 477.7 ps and the spine's at 489.6 ps (run 031).
 
-The latency at FF is 0.61 of that at SS. A neighbour's tree that scales
+The latency at FF is 0.62 of that at SS. A neighbour's tree that scales
 differently between the corners can match it at one corner only, and the
 difference at the other must be budgeted. A neighbour clocked earlier than
 stated takes that time from the hold margin of the block's inputs at FF,
-where the block's worst hold slack is +5.0 ps (run 028). A chip timed
+where the block's worst hold slack is +6.3 ps (run 031). A chip timed
 on the Liberty views needs no separate figure, because the views carry the
 clock-tree path in their arcs.
 
@@ -207,9 +219,9 @@ block are as follows, each counted from the latency above, with a minimum of
 The resets are asynchronous at the pin and feed only their own two-flop
 synchronizers, so each is bounded to one ``clk`` period from the pin and has
 no hold check. Every functional output comes straight from a register, and
-the ``l2_fill_*`` inputs go into an input register with no logic in front of
-it.
-The slack left at the ports in ``func``, from sign-off of run 028:
+the ``l2_fill_*`` inputs go into an input register, whose clock gate is
+enabled by ``l2_fill_valid``, with no logic in front of either. The slack
+left at the ports in ``func``, from sign-off of run 031:
 
 .. list-table::
    :header-rows: 1
@@ -220,18 +232,19 @@ The slack left at the ports in ``func``, from sign-off of run 028:
      - hold at SS
      - hold at FF
    * - inputs
-     - -12.7 ps (``l2_req_ready``, the open setup miss)
-     - at least +19.6 ps, the block's worst hold
-     - at least +5.0 ps, the block's worst hold
+     - +4.2 ps (``l2_fill_valid`` to the enable of the fill input
+       register's clock gate)
+     - at least +24.6 ps, the block's worst hold
+     - at least +6.3 ps, the block's worst hold
    * - outputs
-     - +53.4 ps (``l2_req_data[40]``)
-     - +178.6 ps (``reg_rdata[26]``)
-     - +95.9 ps (``scan_out[0]``)
+     - +62.9 ps (``l2_req_data[40]``)
+     - +177.6 ps (``reg_rdata[13]``)
+     - +96.3 ps (``reg_rdata[13]``)
 
 Supplies and power
 ==================
 
-``VDD`` and ``VSS`` are the only supply nets. In the LEF of run 028 each has
+``VDD`` and ``VSS`` are the only supply nets. In the LEF of run 031 each has
 21 straps on M9, 1.6 um wide and 10.8 um apart, running from y = 1.071 to
 352.089 um, with ``VDD`` at x = 11.08 + 10.8k um and ``VSS`` at
 x = 5.68 + 10.8k um (k = 0 to 20). The chip's grid must feed every strap along
@@ -239,8 +252,8 @@ its length, because sign-off's IR check takes the whole strap as an ideal
 source.
 
 At the sustained workload (``test=workload``, ``func``, TT) the block takes
-151.1 mW, of which 138.9 mW is the four partitions at the 34.72 mW of their
-own sign-off run (run 028). That is 216 mA at 0.7 V. These figures rest on the
+150.4 mW, of which 138.4 mW is the four partitions at the 34.61 mW of their
+own sign-off run (run 031). That is 215 mA at 0.7 V. These figures rest on the
 SRAMs' stated power and are estimates.
 
 The chip's static IR drop limit is 3% per rail. The block's sign-off shares
@@ -248,7 +261,7 @@ it out as 2.0% for the top's grid and 1.0% for the partition's, each measured
 from ideal supplies at that level's pins, because the drops of the two levels
 add. The block therefore takes up to the whole 3%, and the chip's grid must
 deliver the supply at the M9 straps without a drop of its own. Measured in
-run 028:
+run 031:
 
 .. list-table::
    :header-rows: 1
@@ -263,14 +276,15 @@ run 028:
      - 0.41%
    * - ``bohorok_tex``, with each copy at its own run's power
      - 2.0%
-     - 0.99% (6.9 mV at ``u_part_nw``)
-     - 0.95% (6.7 mV at ``u_part_sw``)
+     - 0.98% (6.87 mV at ``u_part_nw``)
+     - 0.95% (6.65 mV at ``u_part_sw``)
    * - both levels
      - 3.0%
-     - 1.48%
+     - 1.47%
      - 1.36%
 
-The block takes 1.48% of the chip's 3%, which leaves 1.5% to the chip's grid.
+The block takes 1.47% of the chip's 3%, which leaves 1.53% to the chip's
+grid.
 
 Resets
 ======
@@ -339,7 +353,7 @@ and reaches ``scan_out`` through a segment of spine flops. The chains are:
 
 Every top chain shifts its data out true, not inverted. A full load of a
 core chain takes 3,258 cycles (32.6 us). Every chain shifted in the scan
-simulation of run 028's final netlists.
+simulation of run 031's final netlists.
 
 Register port
 =============
@@ -375,11 +389,6 @@ Not checked
 ===========
 
 - The top's own Liberty views have not been read back in a chip-level
-  session; ``make view-readback`` reads the partition's views at the top.
-- ``make view-readback`` times SS and FF only; in ``shift`` its hold figures
-  differ from sign-off's (+35.7 against +19.6 ps at SS), which was not traced.
+  session. ``make view-readback`` reads the partition's views at the top.
+- ``make view-readback`` times SS and FF only.
 - The SPEF is one extraction for every corner.
-- The top is not signed off: setup at SS misses by 12.7 ps on three
-  registers behind ``l2_req_ready`` (run 028). The partition's ``fill_*``
-  budget of 380 ps is exceeded by 10.5 and 12.5 ps on the north copies in flat
-  timing, which still meets setup there.

@@ -1113,21 +1113,21 @@ derate):
 
    * - segment
      - budget at SS
-     - measured (run 028)
+     - measured (run 031)
    * - partition clock pin to flop or SRAM clock pin
      - 240 to 300 ps, at most 60 ps apart
-     - at the tree stage 261.5 to 302.4 ps (41.0 ps), mean 279.4 ps,
+     - at the tree stage 261.5 to 302.3 ps (40.9 ps), mean 279.3 ps,
        placement estimates; extracted, sign-off puts the port registers at a
-       mean of 246.7 ps within 27.9 ps
+       mean of 246.8 ps within 21.0 ps
    * - clock port to partition clock pins
      - equal for all four copies, within 5 ps
-     - 253.3 to 253.7 ps at the tree stage (placement estimates)
+     - 253.2 to 253.7 ps at the tree stage (placement estimates)
    * - total, against the 595 ps limit
      - at most 570 ps
-     - flat, extracted: the copies' registers at 452.9 to 509.0 ps (means
-       472.3 ps ``u_part_ne``, 472.7 ps ``u_part_nw``, 479.7 ps
-       ``u_part_se``, 480.9 ps ``u_part_sw``, each 47.5 ps wide), the
-       spine's at 461.6 to 500.9 ps; insertion 509.0 ps, skew 56.1 ps
+     - flat, extracted: the copies' registers at 450.2 to 498.4 ps (means
+       468.6 ps ``u_part_ne``, 468.9 ps ``u_part_nw``, 476.7 ps
+       ``u_part_se``, 477.7 ps ``u_part_sw``, each 39.2 ps wide), the
+       spine's at 468.3 to 508.0 ps; insertion 508.0 ps, skew 57.8 ps
 
 The flops and clock buffers are LVT (named first), and clock wires are
 estimated on M5 with its own RC. Skew and insertion across both levels are
@@ -1174,57 +1174,55 @@ plus 20 ps, rounded up to 10 ps). In ``shift`` every partition port has 6 ns.
      - direction
      - flat need (run 021)
      - budget outside the partition
-     - each copy's need (run 028)
+     - each copy's need (run 031)
    * - ``lk_*``, ``ptw_rsp_*``, ``ptw_req_credit``
      - input
      - 407.3 ps
      - 430 ps
-     - sw 262.6, nw 399.2, se 233.2, ne 401.4 ps
+     - sw 256.6, nw 413.8, se 241.2, ne 416.1 ps
    * - ``lk_credit``, ``ptw_req_*``
      - output
      - 239.0 ps
      - 340 ps
-     - sw 146.9, nw 226.8, se 148.3, ne 257.5 ps
+     - sw 150.8, nw 235.0, se 155.0, ne 259.0 ps
    * - ``res_credit``, ``cfg_*``
      - input
      - 319.5 ps
      - 340 ps
-     - sw 260.4, nw 308.6, se 252.7, ne 305.2 ps
+     - sw 271.2, nw 307.8, se 253.1, ne 304.3 ps
    * - ``res_*``, ``evt_*``
      - output
      - 463.1 ps
      - 590 ps
-     - sw 421.1, nw 371.6, se 446.7, ne 355.7 ps
+     - sw 464.9, nw 390.4, se 463.7, ne 367.6 ps
    * - ``rst_n``
      - input
      - 238.8 ps
      - 260 ps
-     - sw 217.2, nw 234.5, se 216.5, ne 236.5 ps
+     - sw 218.5, nw 228.9, se 218.4, ne 230.8 ps
    * - ``fill_*``, ``miss_credit``
      - input
      - 357.2 ps
-     - 380 ps
-     - sw 294.7, nw 390.5, se 300.9, ne **392.5 ps**
+     - 420 ps (380 ps up to run 028)
+     - sw 323.4, nw 367.5, se 326.8, ne 368.1 ps
    * - ``miss_*``
      - output
      - 396.3 ps
      - 470 ps
-     - sw 358.8, nw 317.4, se 398.7, ne 302.0 ps
+     - sw 382.3, nw 316.2, se 420.0, ne 311.7 ps
    * - ``scan_*``
      - both
      - none (no function in ``func``)
      - 533.3 ps
      - not measured
 
-Each copy's need in run 028 is measured by ``scripts/port_budgets.tcl`` on
-the routed design of run 028, linked flat at SS in ``func``. The ``fill_*``
-inputs of the two north copies need 390.5 and 392.5 ps, 10.5 and 12.5 ps more
-than their budget: the spine's fill registers stand at the foot, about 180 um
-from the north copies' pins. The partition's own paths from those pins have
-enough slack that flat timing meets setup there (+256.8 ps or more into each
-north copy, run 028), but the budget no longer holds for them and must be
-raised to 420 ps, with the partition closed against it, in the next
-partition run.
+Each copy's need in run 031 is measured by ``scripts/port_budgets.tcl`` on
+the routed design of run 031, linked flat at SS in ``func``, and every need
+lies within its budget. The closest are the north copies' ``lk_*`` and
+``ptw_rsp_*`` inputs (416.1 ps against 430 ps), whose spine registers stand
+at the foot, about 180 um from those pins. In run 028 the north copies'
+``fill_*`` inputs had needed 390.5 and 392.5 ps against the 380 ps budget of
+that run; the partition of run 031 is closed against 420 ps.
 
 Every port is registered inside the partition behind a port buffer, so the
 590 ps outside ``res_*`` still leaves 888.9 - 590 - 27 = 272 ps for the
@@ -1256,7 +1254,15 @@ carries about 0.2 mA.
 
 Cells are LVT, RVT and SLVT. SLVT is used only where repair needs it, at most
 32% of cells at each level. Hold buffers stay under 10% of cell area at each
-level.
+level. Hold is repaired with buffers and the kit's delay cells (HB1xp67 to
+HB4xp67, LVT and RVT), once after the tree with a 10 ps margin and in two
+rounds at global route with 12 ps in the partition and 15 ps at the top. The
+last setup misses are repaired on the routed database by threshold-voltage
+swaps alone, to a 5 ps margin: data cells towards SLVT, and, where a register
+is clocked early, the clock buffer above it one step slower, kept only where
+setup gains and the hold of every register below it stays at 10 ps or more.
+In run 031 the partition's hold cells take 8.93% of its cell area and the
+top's 6.68%, and neither level needed a swap.
 
 Figures
 =======

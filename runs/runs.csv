@@ -28,3 +28,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 027,2026-12-23,bohorok_tex,global route trials to final,2.4,0,8.5,0,0,,,on run 023,incremental repair at the top and 100 um wire split; outside the build
 028,2026-12-23,both,make signoff,-12.7,-18.8,5.0,0,0,3357.5,22539,31873eb,partition SIGNOFF PASS; top SIGNOFF OPEN on setup; flat skew 56.1 ps; IR 1.48% summed; hold buffers 10.28% in the partition
 029,2026-12-23,bohorok_tex,useful-skew trial,0.4,0,5.3,,,,,on run 028,two clock buffers to RVT in a session; not in the flow
+030,2026-12-23,both,GDS and partition sign-off; top slack only,-1.2,-1.3,4.4,0,,4689.1,31565,f8becf8,delay cells for hold (partition hold cells 10.04%); ECO timer found stale after swaps; top useful-skew step tried by hand (+5.3 ps in the flow); read-back shift traced to clock gates
+031,2026-12-23,both,make signoff,4.2,0,6.3,0,0,3345.4,21516,f72c2ff,SIGNOFF PASS at both levels from an empty build; partition 31003 cells 8.93% hold; flat skew 57.8 ps; IR 1.47% summed; check-targets PASS
