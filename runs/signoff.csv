@@ -1,30 +1,30 @@
 name,figure,value
 bohorok_tex,bench_hit_latency_cycles,19
 bohorok_tex,bench_lookups_per_cycle,0.992
-bohorok_tex,cell_area_um2,3318.79
+bohorok_tex,cell_area_um2,3345.35
 bohorok_tex,core_area_um2,80838.8
 bohorok_tex,die_area_um2,82099.1
 bohorok_tex,excepted_endpoints,1760
 bohorok_tex,exceptions,8
-bohorok_tex,hold_slack_ns,-0.001732
+bohorok_tex,hold_slack_ns,0.0063
 bohorok_tex,max_delays_ns,10.8889
 bohorok_tex,period_ns,0.8889
-bohorok_tex,power_mw,151.088
-bohorok_tex,setup_slack_ns,-0.003609
+bohorok_tex,power_mw,150.445
+bohorok_tex,setup_slack_ns,0.004191
 bohorok_tex,synth_cells,15585
 bohorok_tex,timed_endpoints,17898
-bohorok_tex,wire_length_um,345682
+bohorok_tex,wire_length_um,345351
 sampler_partition,bench_hit_latency_cycles,19
 sampler_partition,bench_lookups_per_cycle,0.992
-sampler_partition,cell_area_um2,4701.6
+sampler_partition,cell_area_um2,4631.53
 sampler_partition,core_area_um2,14325
 sampler_partition,die_area_um2,14878.1
 sampler_partition,excepted_endpoints,0
 sampler_partition,exceptions,2
-sampler_partition,hold_slack_ns,0.003171
+sampler_partition,hold_slack_ns,0.005597
 sampler_partition,period_ns,0.8889
-sampler_partition,power_mw,34.7197
-sampler_partition,setup_slack_ns,0.001267
+sampler_partition,power_mw,34.6115
+sampler_partition,setup_slack_ns,0.003105
 sampler_partition,synth_cells,25137
 sampler_partition,timed_endpoints,23748
-sampler_partition,wire_length_um,218230
+sampler_partition,wire_length_um,217303
