@@ -9,6 +9,15 @@ simulations, flat timing and the target checks. On the same build afterwards:
 with the read-back script of a later commit (it leaves ``scan_en`` free in shift, run 030), and
 ``scripts/port_budgets.tcl``. ``signoff/pending`` was empty.
 
+Record and release, on the same build (``--record`` at each level in a checkout of its own at
+f72c2ff, run side by side, their rows of ``runs/signoff.csv`` merged; then ``--release`` at each
+level with that record)::
+
+    SIGNOFF PASS sampler_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bohorok_tex: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS sampler_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+    SIGNOFF PASS bohorok_tex: 30 passed; not applicable: frozen, antenna, rebuilt, faults                 (--release)
+
 What changed since run 028: hold repair may use the kit's delay cells, the partition's hold
 margin at global route is 12 ps (15 ps at the top), the partition's south input budget is 420 ps,
 and the ECO stage invalidates the timer's delays after each swap, repairs setup to a 5 ps margin

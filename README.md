@@ -61,7 +61,11 @@ the timing and power figures are estimates.
 
 Release 1.0 is the commit that lands this README. Its flow and sign-off configuration are those
 that run 031 ran (f72c2ff); the commits after it change documents, the recorded figures and the
-view read-back script, which no stage reads. RELEASE_RESULT
+view read-back script, which no stage reads. On run 031's build, after the figures were recorded
+with `--record`, `signoff run --release` gives `SIGNOFF PASS sampler_partition: 29 passed` and
+`SIGNOFF PASS bohorok_tex: 30 passed`, with nothing pending. Closed in it: both levels signed off,
+flat timing in both modes, clock skew and insertion across the levels, IR drop, hold-buffer area,
+port budgets and pin order. What stays open is listed below.
 
 ## Open items
 
