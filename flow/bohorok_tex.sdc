@@ -55,9 +55,16 @@ if {![info exists ::env(TIMING_VIEW)]} {
 set_load 10 [all_outputs]
 
 # port budgets
-# they count from the mean clock arrival at the registers of each clock
-set core [at_mean_arrival clk]
-set register_side [at_mean_arrival reg_clk]
+# they count from the mean clock arrival at the registers of each clock. the flow's sessions,
+# which load SS and FF together, pick the register as sign-off picks it in its SS session
+# (flow_reference in the flow's corner set-up, which sets ::flow_reference_corner).
+if {[info exists ::flow_reference_corner]} {
+  set core [flow_reference clk $::flow_reference_corner]
+  set register_side [flow_reference reg_clk $::flow_reference_corner]
+} else {
+  set core [at_mean_arrival clk]
+  set register_side [at_mean_arrival reg_clk]
+}
 
 # shader request and result
 if {$mode eq "func"} {

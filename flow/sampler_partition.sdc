@@ -56,7 +56,13 @@ set_load 10 [all_outputs]
 # where the north copies' fill pins needed 390.5 and 392.5 ps flat (plus 20 ps, rounded up). at the top the spine registers that face a partition are clocked at that same
 # arrival, so any difference between the two arrivals comes straight off these budgets. in shift
 # every port has 6 ns.
-set outside [at_mean_arrival clk]
+# the flow's sessions, which load SS and FF together, pick the register as sign-off picks it in
+# its SS session (flow_reference in the flow's corner set-up, which sets ::flow_reference_corner).
+if {[info exists ::flow_reference_corner]} {
+  set outside [flow_reference clk $::flow_reference_corner]
+} else {
+  set outside [at_mean_arrival clk]
+}
 if {$mode eq "func"} {
   set budgets {north_in 430 north_out 340 middle_in 340 middle_out 590 reset 260 south_in 420 south_out 470 scan 533.3}
 } else {

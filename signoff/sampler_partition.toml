@@ -69,7 +69,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["fill_*", "miss_*"]
 modes = ["func"]
-input_ns = [0.0, 0.38]
+input_ns = [0.0, 0.42]
 output_ns = [0.0, 0.47]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0

@@ -49,10 +49,58 @@ set reports $::env(BUILD_DIR)/reports
 set sdc $::env(PROJECT_DIR)/flow/$design.sdc
 proc read_constraints {} {
   set ::clock_tree_built 1
+  set ::constraints_follow_parasitics 1
   read_sdc $::sdc
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   set_propagated_clock [all_clocks]
+}
+
+# port budgets in the flow's sessions
+# each port delay counts from a register whose clock arrives at the mean of all registers, and the
+# register is picked on the parasitics that the timer has when the constraints are read. sign-off
+# reads the parasitics first and then the constraints, in one session a corner. the flow read them
+# the other way round, on no parasitics, and its final slack on port paths was 4.1 ps (the top's
+# l2_fill_valid) and 9.4 ps (the partition's res_data outputs) better than sign-off's on run 031's
+# databases. so the constraints are read again whenever the parasitics change (read_constraints
+# after read_spef, and the wrapper of estimate_parasitics below). and since at_mean_arrival, with
+# SS and FF loaded together, picks the register nearest both means at once, whose late arrival at
+# SS lay 3.2 ps from that of sign-off's pick on the partition, the flow picks as sign-off does in
+# its SS session (flow_reference, which the project's SDC calls where ::flow_reference_corner is
+# set). setup, which the flow judges at SS only, then reads as sign-off reads it; hold on port
+# paths at FF counts from the SS pick's arrival at FF.
+proc flow_reference {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  if {![dict exists $means $corner]} {
+    error "flow_reference: $name has no registers timed at the corner $corner"
+  }
+  set mean [dict get $means $corner]
+  # the ranking of at_mean_arrival at one corner: the distance of the rising edge from the mean,
+  # ties to the first name
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} continue
+    lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "flow_reference: $name reaches every register inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set ::flow_reference_pin($name) $label
+  return [list -clock $name -reference_pin $pin]
+}
+set ::flow_reference_corner slow
+set ::constraints_follow_parasitics 0
+rename estimate_parasitics estimate_parasitics_command
+proc estimate_parasitics {args} {
+  estimate_parasitics_command {*}$args
+  if {$::constraints_follow_parasitics} {
+    read_constraints
+  }
 }
 if {![info exists before_tree]} {
   read_constraints

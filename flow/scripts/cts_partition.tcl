@@ -301,13 +301,10 @@ set_dont_use $base_dont_use
 detailed_placement
 
 # constraints again, on the built tree
-# the port budgets now count from the mean arrival at the registers
-set ::clock_tree_built 1
-read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
+# the port budgets now count from the mean arrival at the registers, picked on these parasitics
+# and again whenever they are estimated anew (corners.tcl)
 estimate_parasitics -placement
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
 

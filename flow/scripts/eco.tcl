@@ -24,6 +24,8 @@ foreach net $routed_nets {
 # the kit has one set of extraction rules, so both corners read the same parasitics
 read_spef -corner slow $parasitics
 read_spef -corner fast $parasitics
+# the port budgets' register is picked again on these parasitics, as sign-off picks it
+read_constraints
 timing_summary eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.txt
 
@@ -87,13 +89,20 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# margins
+# the stage times the design as sign-off does (the same extraction, and the port budgets' register
+# picked on it as sign-off picks it), so its margins cover what sign-off sees that this stage does
+# not, and the spread between repeated runs. they are derived in the specification (timing
+# closure, ECO margins): setup 5 ps, hold 3 ps, and slew 15 ps below the kit's 320 ps.
+set setup_margin 5.0
+set hold_margin 3.0
+set slew_limit 320.0
+set slew_margin 15.0
+
 # setup
 # each round takes the setup paths at SS with less than the margin and speeds up one data cell of
 # each whose worst hold slack stays above 10 ps. the resizer's own Vt swap stops with a
-# segmentation fault on extracted parasitics here, so the swaps are made directly. the margin
-# covers the difference between this stage's extraction and sign-off's: in run 028 sign-off read
-# the top's worst setup path 3.2 ps worse than the final stage did.
-set setup_margin 5.0
+# segmentation fault on extracted parasitics here, so the swaps are made directly.
 set setup_swaps 0
 for {set round 1} {$round <= 6} {incr round} {
   set candidates [path_cells max 200 $setup_margin]
@@ -125,8 +134,9 @@ for {set round 1} {$round <= 6} {incr round} {
 # u_l2_miss_arbiter/count[6] and its neighbours) sat on a leaf clocked 40 ps before the spine's
 # mean, with every data cell already SLVT. the clock buffer that drives the register is swapped one
 # threshold voltage slower, and then the buffer that drives it, each kept only if the worst setup
-# slack does not fall, the sum by which the endpoints under the margin miss it falls, and the hold slack of every register below
-# the buffer stays at 10 ps or more (or where it was, if lower) at SS and FF. a branch that clocks a
+# slack does not fall, the sum by which the endpoints under the margin miss it falls, and the hold
+# slack of every register below the buffer stays at the hold margin or above (or where it was, if
+# lower) at SS and FF. a branch that clocks a
 # partition is never changed. the swap moves no pin and needs no new wire.
 proc clock_pin_iterm {inst} {
   foreach iterm [$inst getITerms] {
@@ -258,7 +268,7 @@ for {set round 1} {$round <= 10} {incr round} {
         if {![flavour_swap $driver slower]} break
         lassign [setup_standing $setup_margin] wns_after short_after
         set hold_after [sinks_hold $sinks]
-        if {$wns_after >= $wns_before - 0.05 && $short_after < $short_before - 0.1 && $hold_after >= min(10.0, $hold_before)} {
+        if {$wns_after >= $wns_before - 0.05 && $short_after < $short_before - 0.1 && $hold_after >= min($hold_margin, $hold_before)} {
           puts [format "eco: clock cell %s slowed to %s: worst setup %s -> %s, shortfall to the margin %.1f -> %.1f ps, hold below it %.1f -> %.1f ps (%d registers)" \
             $name [[$driver getMaster] getName] [slack_text $wns_before] [slack_text $wns_after] $short_before $short_after $hold_before $hold_after [llength $sinks]]
           lappend skew_swaps $name
@@ -278,12 +288,12 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 
 # hold
-# each round takes the worst hold paths at FF and slows one data cell of each, the launch flop or
-# a gate, whose worst setup slack stays above 20 ps. clock tree cells and the capture flop are
-# never changed.
+# each round takes the hold paths with less than the margin and slows one data cell of each, the
+# launch flop or a gate, whose worst setup slack stays above 20 ps. clock tree cells and the
+# capture flop are never changed.
 set hold_swaps 0
 for {set round 1} {$round <= 6} {incr round} {
-  set candidates [path_cells min 400]
+  set candidates [path_cells min 400 $hold_margin]
   if {![llength $candidates]} break
   set changed 0
   set done {}
@@ -306,6 +316,69 @@ for {set round 1} {$round <= 6} {incr round} {
   if {!$changed} break
 }
 
+# slew
+# every pin whose slew at SS lies within the margin of the limit, or over it, has the cell that
+# drives its net swapped one threshold voltage faster, and then once more, while the pin stays
+# over the target. a swap is kept where the pin's slew falls and the worst hold slack at the
+# driver's outputs stays at the hold margin or above (or where it was, if lower). a net driven by a
+# port, a memory, a partition or a clock cell is left, and reported.
+proc slew_pins {target} {
+  set found {}
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $target} {
+      lappend found [list [get_full_name $pin] $slew]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $found]
+}
+proc pin_driver_inst {name} {
+  set pin [get_pins $name]
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return ""
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+}
+set slew_target [expr {$slew_limit - $slew_margin}]
+set slew_swaps 0
+set over [slew_pins $slew_target]
+set slew_worst_before [expr {[llength $over] ? [lindex $over 0 1] : 0.0}]
+foreach entry $over {
+  lassign $entry name slew
+  set inst [pin_driver_inst $name]
+  if {$inst eq "" || [string match clkbuf* [$inst getName]] || ![regexp {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  for {set step 0} {$step < 2 && [get_property [get_pins $name] slew_max] > $slew_target} {incr step} {
+    set slew_before [get_property [get_pins $name] slew_max]
+    set hold_before [worst_pin_slack $cell slack_min]
+    set master_before [$inst getMaster]
+    if {![flavour_swap $inst faster]} break
+    set slew_after [get_property [get_pins $name] slew_max]
+    set hold_after [worst_pin_slack $cell slack_min]
+    if {$slew_after < $slew_before && $hold_after >= min($hold_margin, $hold_before)} {
+      puts [format "eco: slew at %s %.1f -> %.1f ps, %s to %s, hold at its outputs %.1f -> %.1f ps" \
+        $name $slew_before $slew_after [$inst getName] [[$inst getMaster] getName] $hold_before $hold_after]
+      incr slew_swaps
+    } else {
+      $inst swapMaster $master_before
+      sta::delays_invalid
+      break
+    }
+  }
+}
+set over [slew_pins $slew_target]
+set slew_worst_after [expr {[llength $over] ? [lindex $over 0 1] : 0.0}]
+puts [format "eco: slew, worst over the %.0f ps target %.1f -> %.1f ps, %d drivers swapped, %d pins left over it%s" \
+  $slew_target $slew_worst_before $slew_worst_after $slew_swaps [llength $over] \
+  [expr {[llength $over] ? ": [join [lmap entry [lrange $over 0 9] {format {%s %.1f ps} {*}$entry}] {, }]" : ""}]]
+
 # every change must be a swap on the same layout
 set swaps 0
 foreach inst [$block getInsts] {
@@ -327,7 +400,7 @@ foreach inst [$block getInsts] {
 if {[dict size $cells_before] != [llength [$block getInsts]]} {
   error "the repair removed cells"
 }
-puts "eco: $swaps cells swapped to another threshold voltage, $setup_swaps for setup, [llength $skew_swaps] clock cells for useful skew and $hold_swaps for hold"
+puts "eco: $swaps cells swapped to another threshold voltage, $setup_swaps for setup, [llength $skew_swaps] clock cells for useful skew, $hold_swaps for hold and $slew_swaps for slew"
 
 write_db $::env(STAGE_OUT)
 

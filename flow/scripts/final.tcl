@@ -15,6 +15,8 @@ write_spef $final_dir/6_final.spef
 # the timer sees extracted parasitics only once they are read back
 read_spef -corner slow $final_dir/6_final.spef
 read_spef -corner fast $final_dir/6_final.spef
+# the port budgets' register is picked again on these parasitics, as sign-off picks it
+read_constraints
 write_sdc -no_timestamp $final_dir/6_final.sdc
 
 # reports on extracted parasitics

@@ -38,9 +38,12 @@ timing_summary grt_before_repair
 # a second round repairs on the routes of the first (the partition's fast-corner hold went from
 # +10 ps to -7.3 ps in one round).
 set max_wire [expr {$design eq "bohorok_tex" ? [list -max_wire_length 100] : {}}]
+# slew is repaired with a 10% margin below the kit's 320 ps: without one the top's worst pin, the
+# result collector's res_credit[0] inverter into a partition, ended at 319.8 ps in sign-off on
+# run 031, and at 333.9 ps in a repeat of that run on another machine
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
-  repair_design {*}$max_wire
+  repair_design {*}$max_wire -slew_margin 10
   repair_timing -setup -skip_last_gasp -verbose
   # hold buffers stay out of SLVT. a margin is kept for the shift from global-route to extracted
   # parasitics (about 5 ps at FF on the partition) and the block's hold in flat timing: 15 ps at
