@@ -33,6 +33,13 @@ model = ["tb/models/fakeram_32x46.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# the spine returns the page-table credit with the reply, so only the partition's own bench
+# can hold the credit back and see a second walk wait for it
+[[extra_bench]]
+top = "sampler_partition_tb"
+files = ["tests/units/sampler_partition_tb.sv"]
+plusargs = ["+verilator+seed+1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

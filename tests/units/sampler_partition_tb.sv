@@ -83,6 +83,10 @@ module sampler_partition_tb;
 
   int cycle = 0;
   int lk_credits = 0;
+  int pt_credits = 1;
+  int pt_credit_delay = 0;
+  int pt_credit_wait = 0;
+  int pt_requests = 0;
   int sweep_done_count = 0;
   int results = 0;
   int last_result_cycle;
@@ -96,6 +100,9 @@ module sampler_partition_tb;
     cycle <= cycle + 1;
     if (!armed) begin
       lk_credits <= 0;
+      pt_credits = 1;
+      pt_credit_wait = 0;
+      pt_requests = 0;
       sweep_done_count <= 0;
       results <= 0;
     end else begin
@@ -110,10 +117,27 @@ module sampler_partition_tb;
     miss_credit <= 1'b0;
     lk_credits <= lk_credits + int'(lk_credit);
     sweep_done_count <= sweep_done_count + int'(evt_sweep_done);
-    if (ptw_req_valid) begin
+
+    // page-table credit with the reply, or pt_credit_delay cycles after it
+    if (pt_credit_wait == 1) begin
       ptw_req_credit <= 1'b1;
+      pt_credits++;
+    end
+    if (pt_credit_wait != 0) begin
+      pt_credit_wait--;
+    end
+    if (ptw_req_valid) begin
+      check(pt_credits != 0, $sformatf("page-table request %05h without a credit", ptw_req_vpn));
+      pt_credits--;
+      pt_requests++;
       ptw_rsp_valid <= 1'b1;
       ptw_rsp_data <= {1'b1, 18'(ptw_req_vpn) ^ 18'h2a5a5};
+      if (pt_credit_delay == 0) begin
+        ptw_req_credit <= 1'b1;
+        pt_credits++;
+      end else begin
+        pt_credit_wait = pt_credit_delay;
+      end
     end
     if (res_valid) begin
       res_credit <= 1'b1;
@@ -173,6 +197,7 @@ module sampler_partition_tb;
     lookup_t item;
     int start;
     int wait_cycles;
+    int requests_before;
     repeat (3) tick();
     armed = 1'b1;
     tick();
@@ -238,11 +263,30 @@ module sampler_partition_tb;
     check(sweep_done_count == 2, "sweep after flush");
     check(lk_credits == LK_DEPTH, "no credits from a flush");
 
+    // the first lookup again on empty tables, with each page-table credit held back after its
+    // reply: the walks of its four pages must each wait for the credit of the one before
+    pt_credit_delay = 12;
+    requests_before = pt_requests;
+    item.pixel_tag = 16'h9abc;
+    start = cycle;
+    send(item);
+    wait_cycles = 0;
+    while (results < 43 && wait_cycles < 400) begin
+      tick();
+      wait_cycles++;
+    end
+    check(results == 43, "result with held page-table credits");
+    check(last_result == {16'h9abc, 16'hffff}, $sformatf("result with held page-table credits %h", last_result));
+    check(pt_requests - requests_before == 4,
+          $sformatf("%0d page-table requests, expected 4", pt_requests - requests_before));
+    $display("sampler_partition: four walks with held credits in %0d cycles", last_result_cycle - start);
+    pt_credit_delay = 0;
+
     $display("sampler_partition: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
-      $display("TEST FAIL");
+      $display("BENCH FAIL");
     end else begin
-      $display("TEST PASS");
+      $display("BENCH PASS");
     end
     $finish;
   end
@@ -250,7 +294,7 @@ module sampler_partition_tb;
   initial begin
     #100us;
     $display("FAIL watchdog");
-    $display("TEST FAIL");
+    $display("BENCH FAIL");
     $finish;
   end
 
