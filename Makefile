@@ -323,9 +323,12 @@ TARGETS_PARTITION_DB ?= $(PARTITION)/6_final.odb
 TARGETS_TOP_DB ?= $(TOP)/6_final.odb
 TARGETS_PARTITION_REPORT ?= $(BUILD)/signoff/sampler_partition/report.json
 TARGETS_TOP_REPORT ?= $(BUILD)/signoff/bohorok_tex/report.json
+TARGETS_PARTITION_PLACED_DB ?= $(PARTITION)/3_place.odb
+TARGETS_TOP_PLACED_DB ?= $(TOP)/3_place.odb
 check-targets:
 	env TARGETS_PARTITION_DB=$(TARGETS_PARTITION_DB) TARGETS_TOP_DB=$(TARGETS_TOP_DB) \
 	  TARGETS_PARTITION_REPORT=$(TARGETS_PARTITION_REPORT) TARGETS_TOP_REPORT=$(TARGETS_TOP_REPORT) \
+	  TARGETS_PARTITION_PLACED_DB=$(TARGETS_PARTITION_PLACED_DB) TARGETS_TOP_PLACED_DB=$(TARGETS_TOP_PLACED_DB) \
 	  TARGETS_PIN_ORDER=doc/pin_order.rst openroad -exit -no_init -threads $(NUM_CORES) scripts/check_targets.tcl
 
 # doc/pin_order.rst is generated here from the placed top and committed

@@ -160,6 +160,9 @@ Top ports
 
 Every functional output is driven straight from a register, and the
 ``l2_fill_*`` inputs go into an input register with no logic in front of it.
+``l2_fill_valid`` also enables that register's clock gate, and this path from
+the pin to the gate's enable is the block's worst input path (see the
+integration notes for its slack).
 From at most four ``reg_clk`` edges after ``reg_rst_n`` falls until it is
 released, ``reg_ack`` is 0 and no register request is taken. ``scan_out`` is
 driven by the last flop of its chain after stitching. While the core is in

@@ -1254,15 +1254,96 @@ carries about 0.2 mA.
 
 Cells are LVT, RVT and SLVT. SLVT is used only where repair needs it, at most
 32% of cells at each level. Hold buffers stay under 10% of cell area at each
-level. Hold is repaired with buffers and the kit's delay cells (HB1xp67 to
-HB4xp67, LVT and RVT), once after the tree with a 10 ps margin and in two
-rounds at global route with 12 ps in the partition and 15 ps at the top. The
-last setup misses are repaired on the routed database by threshold-voltage
-swaps alone, to a 5 ps margin: data cells towards SLVT, and, where a register
-is clocked early, the clock buffer above it one step slower, kept only where
-setup gains and the hold of every register below it stays at 10 ps or more.
-In run 031 the partition's hold cells take 8.93% of its cell area and the
-top's 6.68%, and neither level needed a swap.
+level.
+
+Timing closure
+==============
+
+Hold is repaired with buffers and the kit's delay cells (HB1xp67 to HB4xp67,
+LVT and RVT), once after the tree with a 10 ps margin and in two rounds at
+global route with 12 ps in the partition and 15 ps at the top. Slew is
+repaired at global route with a 10% margin below the kit's 320 ps. The last
+misses are repaired on the routed database by threshold-voltage swaps alone,
+which move no pin and need no new wire: data cells towards SLVT for setup,
+where a register is clocked early the clock buffer above it one step slower,
+data cells towards RVT for hold, and for slew the cell that drives the net one
+step faster.
+
+The flow times the design as sign-off does. Each port budget counts from the
+register whose clock arrives nearest the mean of all registers, and that
+register is picked on the parasitics that the timer holds when the
+constraints are read. Sign-off reads the extracted parasitics first and the
+constraints after them, one corner a session. The flow's stages read the
+constraints again whenever the parasitics change, and, since they load SS and
+FF together, pick the register as sign-off's SS session picks it. On run
+031's routed databases this brings the ECO's figures to sign-off's exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, run 031's routed database
+     - sign-off
+     - flow before
+     - flow now
+   * - top, ``l2_fill_valid`` to the fill return's clock gate, setup at SS
+     - +4.2 ps
+     - +8.4 ps
+     - +4.2 ps
+   * - partition, ``res_data[22]`` output, setup at SS
+     - +3.1 ps
+     - +12.5 ps
+     - +3.1 ps
+   * - top, worst hold at FF
+     - +6.3 ps
+     - +6.3 ps
+     - +6.3 ps
+   * - partition, worst hold at SS and FF
+     - +13.9 ps, +5.6 ps
+     - +13.9 ps, +5.6 ps
+     - +13.9 ps, +5.6 ps
+
+Of the partition's 9.4 ps, 6.1 ps came from constraints read before any
+parasitics and 3.2 ps from a register picked for both corners at once, whose
+late arrival at SS lay later than that of sign-off's pick. Hold on port paths
+at FF counts from the SS pick's arrival at FF. The flow's hold at SS includes
+the shift paths, since it leaves ``scan_en`` free, and reads lower than
+sign-off's.
+
+ECO margins
+-----------
+
+The ECO repairs to a margin on each figure, so that the signed-off design
+does not depend on how close a given run ends. Repeated runs on one machine
+give the same database (run 032), so the margins are set by the one spread
+seen, between run 031 and a repeat of it at the same commit and thread count
+on another machine of the same kind, whose top ended as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, sign-off
+     - run 031
+     - repeat
+     - spread
+     - ECO margin
+   * - worst setup at SS
+     - +4.2 ps
+     - -3.0 ps
+     - 7.2 ps
+     - 8 ps
+   * - worst hold at FF
+     - +6.3 ps
+     - +8.2 ps
+     - 1.9 ps
+     - 3 ps
+   * - worst slew at SS
+     - 319.8 ps
+     - 333.9 ps
+     - 14.1 ps
+     - 15 ps, a target of 305 ps
+
+A margin is a target, not a bar. Where no swap reaches it the ECO stops and
+the stage's log names what is left.
 
 Figures
 =======

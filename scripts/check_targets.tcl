@@ -11,6 +11,8 @@ set top_db [setting TARGETS_TOP_DB build/bohorok_tex/6_final.odb]
 set partition_report [setting TARGETS_PARTITION_REPORT build/signoff/sampler_partition/report.json]
 set top_report [setting TARGETS_TOP_REPORT build/signoff/bohorok_tex/report.json]
 set pin_order [setting TARGETS_PIN_ORDER doc/pin_order.rst]
+set partition_placed_db [setting TARGETS_PARTITION_PLACED_DB build/sampler_partition/3_place.odb]
+set top_placed_db [setting TARGETS_TOP_PLACED_DB build/bohorok_tex/3_place.odb]
 set copies {u_part_sw u_part_nw u_part_se u_part_ne}
 
 set failures {}
@@ -22,7 +24,7 @@ proc um {value} {
   return [format %.3f [expr {$value / 1000.0}]]
 }
 
-foreach file [list $partition_db $top_db $pin_order] {
+foreach file [list $partition_db $top_db $pin_order $partition_placed_db $top_placed_db] {
   if {![file readable $file]} {
     puts "check_targets: FAIL, missing $file"
     exit 1
@@ -281,6 +283,13 @@ foreach level {sampler_partition bohorok_tex} {
 }
 set part [dict get $levels sampler_partition]
 set spine [dict get $levels bohorok_tex]
+
+# size as placed, before the tree and repair
+set placed_part [dict get [census [open_block $partition_placed_db sampler_partition]] cells]
+set placed_top [dict get [census [open_block $top_placed_db bohorok_tex]] cells]
+puts [format "size: placed %d standard cells a partition and %d at the top, %d in all; routed %d a partition and %d at the top, %d in all" \
+  $placed_part $placed_top [expr {4 * $placed_part + $placed_top}] \
+  [dict get $part cells] [dict get $spine cells] [expr {4 * [dict get $part cells] + [dict get $spine cells]}]]
 set flat_hold [expr {100.0 * (4 * [dict get $part hold_area] + [dict get $spine hold_area]) / (4 * [dict get $part cell_area] + [dict get $spine cell_area])}]
 set flat_slvt [expr {100.0 * (4 * [dict get $part slvt] + [dict get $spine slvt]) / (4 * [dict get $part cells] + [dict get $spine cells])}]
 puts [format "flat: SLVT %.1f%%, hold buffers %.2f%% of cell area" $flat_slvt $flat_hold]

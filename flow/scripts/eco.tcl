@@ -93,8 +93,8 @@ foreach inst [$block getInsts] {
 # the stage times the design as sign-off does (the same extraction, and the port budgets' register
 # picked on it as sign-off picks it), so its margins cover what sign-off sees that this stage does
 # not, and the spread between repeated runs. they are derived in the specification (timing
-# closure, ECO margins): setup 5 ps, hold 3 ps, and slew 15 ps below the kit's 320 ps.
-set setup_margin 5.0
+# closure, ECO margins): setup 8 ps, hold 3 ps, and slew 15 ps below the kit's 320 ps.
+set setup_margin 8.0
 set hold_margin 3.0
 set slew_limit 320.0
 set slew_margin 15.0
