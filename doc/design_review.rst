@@ -263,3 +263,47 @@ Findings from a second reading
      - In the RTL. The workload run with line misses measured
        ``lookups_per_cycle`` 0.992 on the RTL of e90397e and in runs 018
        and 019. Covered.
+
+Mutants left by the benches
+===========================
+
+Sign-off draws 30 mutants at each level. Two survived the benches of run 031
+and of its repeat on another machine, and each now has a test that kills it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 32 30
+
+   * - draw
+     - mutant
+     - why the benches missed it
+     - test that kills it
+   * - partition, 20
+     - ``rtl/sampler_partition.sv:322``, ``ptw_credits`` stuck at 1, so a
+       second page-table request can leave before the credit returns
+     - The partition draw runs the top-level bench, in which the spine
+       returns the page-table credit in the same cycle as the reply. The
+       partition's walk then goes idle exactly when the credit comes back,
+       and the stuck credit changes no port of the top.
+     - The partition's own bench (``sampler_partition_tb``, an extra bench
+       of the partition's sign-off) holds each credit 12 cycles after its
+       reply, repeats a lookup whose four pages all miss, and fails on any
+       request sent without a credit (``FAIL page-table request 30f10
+       without a credit`` with the mutant on). An extra bench does not count
+       at a release, where the partition's score is 29 of 30 by the
+       top-level bench.
+   * - top, 30
+     - ``rtl/fill_beat_queue.sv:103``, the compare ``entry_miss_reg[e] ==
+       m`` inverted in the ``pending`` term of bank 0's fill queue in
+       ``u_part_ne``, which is partition logic drawn at the top
+     - ``pending`` tells the texel cache that a miss register still has a
+       word queued, and so sets when a line counts as complete and in what
+       order fills write their tags and update the LRU. Data cannot go
+       wrong, since a queued word is always written before a hit can read
+       it. The existing queue test never had a word in entry 0 at the
+       moment that matters.
+     - ``test=caches``, corners 0 to 3: three lines of one set, with the
+       first line's last word queued in bank 0's entry 0 behind the second
+       line's last word while a one-texel stream keeps bank 0 read. The
+       second line must complete first and be the line evicted and fetched
+       again (4, 8 and 4 line requests). The mutant gives 5, 7 and 4.

@@ -7,8 +7,9 @@
 # fault follows the routes, not the floorplan. outside the session the router has always
 # completed. wires over 100 um are split in each repair (global_route.tcl), which keeps the
 # fresh routes of long nets close to the routes that the repair was judged on (run 027).
-# after the last fresh route, the setup misses that it leaves are repaired by threshold-voltage
-# swaps alone: a swap keeps the cell's footprint and pins, so every route stays valid.
+# the setup misses that the last fresh route leaves go to the ECO stage. a threshold-voltage swap
+# by repair_timing after that route stopped with EST-0104 (inconsistent parasitics state) as soon
+# as it had an endpoint to repair (run 032).
 rename global_route global_route_command
 proc global_route {args} {
   if {"-start_incremental" in $args} {
@@ -21,9 +22,3 @@ proc global_route {args} {
   global_route_command {*}$args
 }
 source $::env(PROJECT_DIR)/flow/scripts/global_route.tcl
-
-repair_timing -setup -sequence vt_swap -skip_last_gasp -verbose
-check_placement -verbose
-estimate_parasitics -global_routing
-timing_summary grt_vt_swaps
-write_db $::env(STAGE_OUT)
