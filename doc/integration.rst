@@ -7,8 +7,8 @@ which holds the spine and four copies of the hardened partition
 ``sampler_partition``. The chip places it from its LEF, connects 597 signal
 pins on its south edge and two supply nets on M9, and times it from its
 Liberty views or from its netlist and SPEF. Both levels are signed off in
-run 031, and the figures below come from ``make signoff`` of that run and
-from the reading of its views (``make view-readback``, run 031).
+run 033 (release 1.0.1), and the figures below come from ``make signoff`` of
+that run and from the reading of its views (``make view-readback``, run 033).
 
 Views
 =====
@@ -60,12 +60,11 @@ and nothing from the build's stages. In ``shift`` it leaves ``scan_en`` free,
 because OpenSTA passes no clock edge through a clock gate whose ``SE`` input
 is held at 1, and the registers behind the gates would go untimed.
 
-On the views of run 031 the read-back gives sign-off's worst slacks in
-``func``: setup +4.2 ps and hold +24.6 ps at SS, setup +143.8 ps and hold
-+6.3 ps at FF. In ``shift`` the worst hold at FF is +6.3 ps, as in sign-off.
-At SS it is +21.4 ps, from the ``scan_en`` input to the ``SE`` pin of
-``u_fill_return/buffer[313]``. Sign-off holds ``scan_en`` constant and does
-not time that path, and its own worst shift hold at SS is +24.6 ps.
+On the views of run 033 the read-back gives sign-off's worst slacks in
+``func``: setup +8.4 ps and hold +14.1 ps at SS, setup +157.6 ps and hold
++4.7 ps at FF. In ``shift`` the worst hold is +14.1 ps at SS and +4.7 ps at
+FF, as in sign-off. A path from the free ``scan_en`` input, which sign-off
+holds constant and does not time, would show here first, and none is worst.
 
 The mode's source constraints, ``flow/bohorok_tex.sdc``, need the sign-off
 installation's ``sdc.tcl``, ``SIGNOFF_MODE`` set to the mode, and
@@ -75,7 +74,7 @@ port delays count from the clock edge at the pin, with no message.
 Outline and pins
 ================
 
-The block is 232.47 by 353.16 um (run 031). Its LEF obstructs M1 to M9 over
+The block is 232.47 by 353.16 um (run 033). Its LEF obstructs M1 to M9 over
 the whole block but a margin of 1.08 um on the west and east sides and
 1.06 um on the north side, so no chip wire can cross it. Inside, signals
 use M1 to M7 and the top's grid uses M8 and M9.
@@ -84,7 +83,7 @@ Every signal pin is on the south edge at the foot of the spine, between
 x = 88.860 and 143.628 um, alternately on M5 (299 pins, 24 by 192 nm) and M7
 (298 pins, 32 by 256 nm). The order is the shader core's pin order and is
 held from RTL freeze on. Bohorok-TEX pin order lists every pin with its layer
-and position. The layout of run 031 matches it pin for pin
+and position. The layout of run 033 matches it pin for pin
 (``make check-targets``: 597 pins written, 597 in the layout, none moved).
 The groups lie from west to east as follows, every bus from bit 0 upward:
 
@@ -141,34 +140,34 @@ difference comes out of the neighbour's port budget. The same holds for
      - ``reg_clk`` latency
      - ``reg_clk`` spread
    * - SS
-     - 458.1 ps
-     - 16.3 ps over 1,088 registers
-     - 176.6 ps
-     - 12.0 ps over 82 registers
+     - 456.9 ps
+     - 22.5 ps over 1,088 registers
+     - 181.9 ps
+     - 11.7 ps over 82 registers
    * - TT
-     - 345.8 ps
-     - 14.2 ps
-     - 131.9 ps
-     - 9.2 ps
+     - 343.7 ps
+     - 14.5 ps
+     - 135.8 ps
+     - 8.8 ps
    * - FF
-     - 282.3 ps
-     - 13.4 ps
-     - 107.3 ps
-     - 7.6 ps
+     - 279.5 ps
+     - 11.9 ps
+     - 110.5 ps
+     - 7.2 ps
 
 The latency is the mean, over the top's port registers on each clock, of
 the rising edge's arrival, which is the point that ``at_mean_arrival`` gives
 the port delays; the spread is the latest register's distance from it. Both
-are sign-off's port skew figures of run 031. The four partition clock pins
-are reached at 253.2 to 253.7 ps at SS at the tree stage (placement
-estimates, run 031). In flat timing the copies' registers sit at means of
-468.6 to 477.7 ps and the spine's at 489.6 ps (run 031).
+are sign-off's port skew figures of run 033. The four partition clock pins
+are reached at 252.4 to 252.8 ps at SS at the tree stage (placement
+estimates, run 033). In flat timing the copies' registers sit at means of
+479.5 to 487.1 ps and the spine's at 488.3 ps (run 033).
 
-The latency at FF is 0.62 of that at SS. A neighbour's tree that scales
+The latency at FF is 0.61 of that at SS. A neighbour's tree that scales
 differently between the corners can match it at one corner only, and the
 difference at the other must be budgeted. A neighbour clocked earlier than
 stated takes that time from the hold margin of the block's inputs at FF,
-where the block's worst hold slack is +6.3 ps (run 031). A chip timed
+where the block's worst hold slack is +4.7 ps (run 033). A chip timed
 on the Liberty views needs no separate figure, because the views carry the
 clock-tree path in their arcs.
 
@@ -219,9 +218,15 @@ block are as follows, each counted from the latency above, with a minimum of
 The resets are asynchronous at the pin and feed only their own two-flop
 synchronizers, so each is bounded to one ``clk`` period from the pin and has
 no hold check. Every functional output comes straight from a register, and
-the ``l2_fill_*`` inputs go into an input register, whose clock gate is
-enabled by ``l2_fill_valid``, with no logic in front of either. The slack
-left at the ports in ``func``, from sign-off of run 031:
+the ``l2_fill_*`` inputs go into an input register with no logic in front of
+it. ``l2_fill_valid`` also enables that register's clock gate, through the
+port buffer and an OR gate, and the gate sits at the top of its branch of
+the tree. In run 033 at SS the path takes 125.2 ps from the pin to the
+gate's enable, the gate's clock arrives 179.8 ps before the registers' mean
+from which the budget counts (308.8 against 488.6 ps), and the enable needs
+48.2 ps of setup and the 27 ps of uncertainty. That leaves the fabric its
+489 ps and 17.1 ps more. The slack left at the ports in ``func``, from
+sign-off of run 033:
 
 .. list-table::
    :header-rows: 1
@@ -232,19 +237,19 @@ left at the ports in ``func``, from sign-off of run 031:
      - hold at SS
      - hold at FF
    * - inputs
-     - +4.2 ps (``l2_fill_valid`` to the enable of the fill input
-       register's clock gate)
-     - at least +24.6 ps, the block's worst hold
-     - at least +6.3 ps, the block's worst hold
+     - +8.4 ps (``shd_res_ready`` to the enable of the result collector's
+       buffer-0 clock gate); ``l2_fill_valid`` +17.1 ps
+     - at least +14.1 ps, the block's worst hold
+     - at least +4.7 ps, the block's worst hold
    * - outputs
-     - +62.9 ps (``l2_req_data[40]``)
-     - +177.6 ps (``reg_rdata[13]``)
-     - +96.3 ps (``reg_rdata[13]``)
+     - +49.3 ps (``l2_req_data[10]``)
+     - +177.2 ps (``reg_rdata[8]``)
+     - +97.0 ps (``reg_rdata[8]``)
 
 Supplies and power
 ==================
 
-``VDD`` and ``VSS`` are the only supply nets. In the LEF of run 031 each has
+``VDD`` and ``VSS`` are the only supply nets. In the LEF of run 033 each has
 21 straps on M9, 1.6 um wide and 10.8 um apart, running from y = 1.071 to
 352.089 um, with ``VDD`` at x = 11.08 + 10.8k um and ``VSS`` at
 x = 5.68 + 10.8k um (k = 0 to 20). The chip's grid must feed every strap along
@@ -252,8 +257,8 @@ its length, because sign-off's IR check takes the whole strap as an ideal
 source.
 
 At the sustained workload (``test=workload``, ``func``, TT) the block takes
-150.4 mW, of which 138.4 mW is the four partitions at the 34.61 mW of their
-own sign-off run (run 031). That is 215 mA at 0.7 V. These figures rest on the
+150.5 mW, of which 138.5 mW is the four partitions at the 34.62 mW of their
+own sign-off run (run 033). That is 215 mA at 0.7 V. These figures rest on the
 SRAMs' stated power and are estimates.
 
 The chip's static IR drop limit is 3% per rail. The block's sign-off shares
@@ -261,7 +266,7 @@ it out as 2.0% for the top's grid and 1.0% for the partition's, each measured
 from ideal supplies at that level's pins, because the drops of the two levels
 add. The block therefore takes up to the whole 3%, and the chip's grid must
 deliver the supply at the M9 straps without a drop of its own. Measured in
-run 031:
+run 033:
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +281,7 @@ run 031:
      - 0.41%
    * - ``bohorok_tex``, with each copy at its own run's power
      - 2.0%
-     - 0.98% (6.87 mV at ``u_part_nw``)
+     - 0.98% (6.88 mV at ``u_part_nw``)
      - 0.95% (6.65 mV at ``u_part_sw``)
    * - both levels
      - 3.0%
@@ -353,7 +358,7 @@ and reaches ``scan_out`` through a segment of spine flops. The chains are:
 
 Every top chain shifts its data out true, not inverted. A full load of a
 core chain takes 3,258 cycles (32.6 us). Every chain shifted in the scan
-simulation of run 031's final netlists.
+simulation of run 033's final netlists.
 
 Register port
 =============

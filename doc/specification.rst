@@ -1113,21 +1113,21 @@ derate):
 
    * - segment
      - budget at SS
-     - measured (run 031)
+     - measured (run 033)
    * - partition clock pin to flop or SRAM clock pin
      - 240 to 300 ps, at most 60 ps apart
      - at the tree stage 261.5 to 302.3 ps (40.9 ps), mean 279.3 ps,
        placement estimates; extracted, sign-off puts the port registers at a
-       mean of 246.8 ps within 21.0 ps
+       mean of 248.1 ps within 29.9 ps
    * - clock port to partition clock pins
      - equal for all four copies, within 5 ps
-     - 253.2 to 253.7 ps at the tree stage (placement estimates)
+     - 252.4 to 252.8 ps at the tree stage (placement estimates)
    * - total, against the 595 ps limit
      - at most 570 ps
-     - flat, extracted: the copies' registers at 450.2 to 498.4 ps (means
-       468.6 ps ``u_part_ne``, 468.9 ps ``u_part_nw``, 476.7 ps
-       ``u_part_se``, 477.7 ps ``u_part_sw``, each 39.2 ps wide), the
-       spine's at 468.3 to 508.0 ps; insertion 508.0 ps, skew 57.8 ps
+     - flat, extracted: the copies' registers at 460.3 to 517.4 ps (means
+       479.5 ps ``u_part_ne``, 479.7 ps ``u_part_nw``, 486.4 ps
+       ``u_part_se``, 487.1 ps ``u_part_sw``, each 49.6 ps wide), the
+       spine's at 466.7 to 512.2 ps; insertion 517.4 ps, skew 57.2 ps
 
 The flops and clock buffers are LVT (named first), and clock wires are
 estimated on M5 with its own RC. Skew and insertion across both levels are
@@ -1174,55 +1174,55 @@ plus 20 ps, rounded up to 10 ps). In ``shift`` every partition port has 6 ns.
      - direction
      - flat need (run 021)
      - budget outside the partition
-     - each copy's need (run 031)
+     - each copy's need (run 033)
    * - ``lk_*``, ``ptw_rsp_*``, ``ptw_req_credit``
      - input
      - 407.3 ps
      - 430 ps
-     - sw 256.6, nw 413.8, se 241.2, ne 416.1 ps
+     - sw 258.4, nw 403.2, se 243.0, ne 405.6 ps
    * - ``lk_credit``, ``ptw_req_*``
      - output
      - 239.0 ps
      - 340 ps
-     - sw 150.8, nw 235.0, se 155.0, ne 259.0 ps
+     - sw 151.3, nw 250.3, se 152.8, ne 254.6 ps
    * - ``res_credit``, ``cfg_*``
      - input
      - 319.5 ps
      - 340 ps
-     - sw 271.2, nw 307.8, se 253.1, ne 304.3 ps
+     - sw 254.6, nw 306.4, se 250.6, ne 302.8 ps
    * - ``res_*``, ``evt_*``
      - output
      - 463.1 ps
      - 590 ps
-     - sw 464.9, nw 390.4, se 463.7, ne 367.6 ps
+     - sw 453.9, nw 379.0, se 448.4, ne 357.1 ps
    * - ``rst_n``
      - input
      - 238.8 ps
      - 260 ps
-     - sw 218.5, nw 228.9, se 218.4, ne 230.8 ps
+     - sw 216.2, nw 230.3, se 216.0, ne 232.3 ps
    * - ``fill_*``, ``miss_credit``
      - input
      - 357.2 ps
      - 420 ps (380 ps up to run 028)
-     - sw 323.4, nw 367.5, se 326.8, ne 368.1 ps
+     - sw 325.9, nw 363.5, se 329.8, ne 365.5 ps
    * - ``miss_*``
      - output
      - 396.3 ps
      - 470 ps
-     - sw 382.3, nw 316.2, se 420.0, ne 311.7 ps
+     - sw 354.1, nw 312.8, se 441.7, ne 312.6 ps
    * - ``scan_*``
      - both
      - none (no function in ``func``)
      - 533.3 ps
      - not measured
 
-Each copy's need in run 031 is measured by ``scripts/port_budgets.tcl`` on
-the routed design of run 031, linked flat at SS in ``func``, and every need
+Each copy's need in run 033 is measured by ``scripts/port_budgets.tcl`` on
+the routed design of run 033, linked flat at SS in ``func``, and every need
 lies within its budget. The closest are the north copies' ``lk_*`` and
-``ptw_rsp_*`` inputs (416.1 ps against 430 ps), whose spine registers stand
+``ptw_rsp_*`` inputs (405.6 ps against 430 ps), whose spine registers stand
 at the foot, about 180 um from those pins. In run 028 the north copies'
 ``fill_*`` inputs had needed 390.5 and 392.5 ps against the 380 ps budget of
-that run; the partition of run 031 is closed against 420 ps.
+that run; the partition is closed against 420 ps since run 031.
 
 Every port is registered inside the partition behind a port buffer, so the
 590 ps outside ``res_*`` still leaves 888.9 - 590 - 27 = 272 ps for the
@@ -1305,9 +1305,10 @@ FF together, pick the register as sign-off's SS session picks it. On run
 Of the partition's 9.4 ps, 6.1 ps came from constraints read before any
 parasitics and 3.2 ps from a register picked for both corners at once, whose
 late arrival at SS lay later than that of sign-off's pick. Hold on port paths
-at FF counts from the SS pick's arrival at FF. The flow's hold at SS includes
-the shift paths, since it leaves ``scan_en`` free, and reads lower than
-sign-off's.
+at FF counts from the SS pick's arrival at FF, so the flow can read it a few
+ps lower than sign-off's FF session does. The flow also times hold from the
+``scan_en`` input, which it leaves free and sign-off holds constant (run 031's
+top: +18.9 ps at SS from ``scan_en``, where sign-off's worst is +24.6 ps).
 
 ECO margins
 -----------
@@ -1343,7 +1344,10 @@ on another machine of the same kind, whose top ended as follows:
      - 15 ps, a target of 305 ps
 
 A margin is a target, not a bar. Where no swap reaches it the ECO stops and
-the stage's log names what is left.
+the stage's log names what is left. In run 033 the ECO took the partition
+from +6.6 to +9.6 ps with one data cell, and the top from +1.4 to +8.4 ps with
+three data cells and one clock buffer slowed above 382 registers, whose hold
+stayed at +4.7 ps. No pin was over the slew target at either level.
 
 Figures
 =======

@@ -30,3 +30,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 029,2026-12-23,bohorok_tex,useful-skew trial,0.4,0,5.3,,,,,on run 028,two clock buffers to RVT in a session; not in the flow
 030,2026-12-23,both,GDS and partition sign-off; top slack only,-1.2,-1.3,4.4,0,,4689.1,31565,f8becf8,delay cells for hold (partition hold cells 10.04%); ECO timer found stale after swaps; top useful-skew step tried by hand (+5.3 ps in the flow); read-back shift traced to clock gates
 031,2026-12-23,both,make signoff,4.2,0,6.3,0,0,3345.4,21516,f72c2ff,SIGNOFF PASS at both levels from an empty build; partition 31003 cells 8.93% hold; flat skew 57.8 ps; IR 1.47% summed; check-targets PASS
+032,2026-12-24,both,routing-stage repeats; trial of the new flow to final,8.4,0,4.7,0,,,,see record,top GRT/DRT repeats equal to run 031 under 8 variations; flow port timing equal to sign-off; partition trial SIGNOFF PASS; top timing group passes; EST-0104 at the top GRT vt swap
+033,2026-12-24,both,make signoff,8.4,0,4.7,0,0,3344.2,21502,171362e,SIGNOFF PASS at both levels from an empty build beside run 034; --record and --release PASS; partition +9.6 ps 9.07% hold; flat +4.6 ps skew 57.2 ps; IR 1.47% summed; check-targets PASS
+034,2026-12-24,both,make signoff,8.4,0,4.7,0,0,3344.2,21502,171362e,SIGNOFF PASS at both levels from an empty build beside run 033; every database and figure equal to run 033's
