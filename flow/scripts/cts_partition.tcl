@@ -7,18 +7,24 @@ read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
-# memory clock pins off the tree
+# memory clock gates off the tree
 # the tree builder would give the memories a macro tree of their own, clocked well before the
-# flops. they are hung on the register tree once it is built.
+# flops. each memory's clock gate is taken off, and hung on the register tree once it is built.
 set memory_clocks {}
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} {
     set iterm [$inst findITerm clk]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName] has no clock gate on its clock pin"
+    }
     lappend memory_clocks $iterm
-    $iterm disconnect
+    lappend memory_gates [[$driver getInst] findITerm CLK]
+    [lindex $memory_gates end] disconnect
   }
 }
-puts "cts: [llength $memory_clocks] memory clock pins taken off the tree"
+puts "cts: [llength $memory_gates] memory clock gates taken off the tree"
 
 # clock tree
 # RVT and SLVT are barred while it is built, so that its buffers and dummy loads are LVT as well.
@@ -71,9 +77,10 @@ foreach inst [$block getInsts] {
 puts "cts: $moved_leaves leaf buffers moved to their flops"
 
 # memories
-# each memory clock pin gets a leaf buffer of its own, in the row nearest the pin, fed from the
-# net that feeds the nearest register leaf. a pin that faces the channel without rows is reached
-# from the row at the channel's mouth, since a wire round the inner bank clocked it 140 ps late.
+# each memory's clock gate stands in the row nearest its clock pin, with a leaf buffer of its
+# own beside it, fed from the net that feeds the nearest register leaf. a pin that faces the
+# channel without rows is reached from the row at the channel's mouth, since a wire round the
+# inner bank clocked it 140 ps late.
 proc clock_leaves {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -106,8 +113,10 @@ proc ungated_feed {leaf} {
   }
   return ""
 }
+# the RTL's ICGx1 took 70 to 150 ps to drive a memory's 25 fF clock pin at SS
+set memory_gate_master ICGx4_ASAP7_75t_L
 set memory_buffers 0
-foreach iterm $memory_clocks {
+foreach iterm $memory_clocks gate_clock $memory_gates {
   lassign [$iterm getAvgXY] -> x y
   set best_row ""
   foreach row [$block getRows] {
@@ -132,15 +141,21 @@ foreach iterm $memory_clocks {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_memory_$memory_buffers]
-  $buffer setLocation $spot_x $spot_y
+  set gate [$gate_clock getInst]
+  $gate swapMaster [[ord::get_db] findMaster $memory_gate_master]
+  $gate setLocation $spot_x $spot_y
+  $gate setPlacementStatus PLACED
+  set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set buffer_x [expr {$spot_x + [[$gate getMaster] getWidth] <= [$box xMax] - [$buffer_master getWidth] ? $spot_x + [[$gate getMaster] getWidth] : $spot_x - [$buffer_master getWidth]}]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$memory_buffers]
+  $buffer setLocation $buffer_x $spot_y
   $buffer setPlacementStatus PLACED
   set memory_net [odb::dbNet_create $block clknet_memory_$memory_buffers]
   $memory_net setSigType CLOCK
   [$buffer findITerm A] connect [ungated_feed $best]
   [$buffer findITerm Y] connect $memory_net
-  $iterm connect $memory_net
-  puts "cts: [[$iterm getInst] getName] clock on [$buffer getName] at [format %.1f [expr {double($spot_x) / $dbu}]] [format %.1f [expr {double($spot_y) / $dbu}]], fed beside [$best getName]"
+  $gate_clock connect $memory_net
+  puts "cts: [[$iterm getInst] getName] clock gate [$gate getName] on [$buffer getName] at [format %.1f [expr {double($spot_x) / $dbu}]] [format %.1f [expr {double($spot_y) / $dbu}]], fed beside [$best getName]"
   incr memory_buffers
 }
 detailed_placement
@@ -379,6 +394,9 @@ foreach pin $memory_clock_pins {
   lappend memory_arrivals [format %.1f [get_property $pin arrival_max_rise]]
 }
 
+set memory_enables [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $memory_clock_pins] -filter "direction == output"]] -filter "name == ENA"]
+report_checks -to $memory_enables -path_delay max -scenes slow -digits 1 > $reports/cts_memory_enables.txt
+
 report_clock_latency -scenes slow -digits 1 > $reports/cts_latency_slow.txt
 report_clock_latency -scenes fast -digits 1 > $reports/cts_latency_fast.txt
 report_clock_skew -setup -scenes slow -digits 1 > $reports/cts_skew_slow.txt
@@ -401,6 +419,7 @@ proc first_slack {file} {
 }
 puts "cts: insertion at SS over [llength $arrivals] sinks, min [format %.1f [lindex $arrivals 0]] max [format %.1f [lindex $arrivals end]] mean [format %.1f $mean] ps, spread [format %.1f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]] ps"
 puts "cts: memory clock arrivals at SS $memory_arrivals ps"
+puts "cts: memory gate enables, setup slack at SS [first_slack $reports/cts_memory_enables.txt] ps"
 foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sampler_partition"] -filter "name == clk"] {
   puts "cts: [get_full_name $pin] arrival at SS [format %.1f [get_property $pin arrival_max_rise]] ps"
 }

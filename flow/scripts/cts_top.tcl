@@ -54,11 +54,11 @@ if {![regexp {inside (\d+) (\S+) (\S+) (\S+)} $probe_log -> inside_count inside_
 }
 puts "cts: partition registers from clk at SS, $inside_count sinks, min [format %.1f $inside_min] max [format %.1f $inside_max] mean [format %.1f $inside_mean] ps"
 
-# partition and memory clock pins off the tree
+# partition clock pins and the memory's clock gate off the tree
 # the tree builder would put the partitions and the memory on a macro tree of their own and
 # balance the spine to the view's max_clock_tree_path, the partition's latest register, which
 # left the spine 26 to 52 ps after the partitions' mean. the partitions get an H of their own
-# below, and the memory joins the register tree once it is built.
+# below, and the memory's gate joins the register tree once it is built.
 set partition_clocks {}
 set memory_clocks {}
 foreach inst [$block getInsts] {
@@ -68,7 +68,11 @@ foreach inst [$block getInsts] {
     lappend partition_clocks $iterm
     $iterm disconnect
   } elseif {[string match fakeram* $master]} {
-    set iterm [$inst findITerm clk]
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName] has no clock gate on its clock pin"
+    }
+    set iterm [[$driver getInst] findITerm CLK]
     lappend memory_clocks $iterm
     $iterm disconnect
   }
@@ -76,7 +80,7 @@ foreach inst [$block getInsts] {
 if {[llength $partition_clocks] != 4} {
   error "the top holds [llength $partition_clocks] partitions, not four"
 }
-puts "cts: [llength $partition_clocks] partition and [llength $memory_clocks] memory clock pins taken off the tree"
+puts "cts: [llength $partition_clocks] partition clock pins and [llength $memory_clocks] memory clock gate taken off the tree"
 
 # register tree
 # RVT and SLVT are barred while it is built, so that its dummy loads are LVT as well
@@ -85,7 +89,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L}
   -sink_clustering_enable -repair_clock_nets
 
 # memory onto the register tree
-# its clock pin joins the nearest leaf net among those that reach flops from clk through buffers alone
+# its clock gate stands in the row nearest the memory's clock pin, and joins the nearest leaf net
+# among those that reach flops from clk through buffers alone. the gate is sized up from the
+# RTL's ICGx1, as in the partition, to drive the memory's 25 fF clock pin.
 proc ungated {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
@@ -117,7 +123,29 @@ if {![llength $leaves]} {
   error "the tree has no leaf buffer that drives flops from clk ungated"
 }
 foreach iterm $memory_clocks {
-  lassign [$iterm getAvgXY] -> x y
+  set gate [$iterm getInst]
+  set memory_pin [[[[$gate findITerm GCLK] getNet] getITerms] 0]
+  foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[string match fakeram* [[[$pin getInst] getMaster] getName]]} {
+      set memory_pin $pin
+    }
+  }
+  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  lassign [$memory_pin getAvgXY] -> x y
+  set best_row ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set distance [expr {max([$box yMin] - $y, $y - [$box yMax], 0) + max([$box xMin] - $x, $x - [$box xMax], 0)}]
+    if {$best_row eq "" || $distance < $best_distance} {
+      set best_row $row
+      set best_distance $distance
+    }
+  }
+  set box [$best_row getBBox]
+  set x [expr {min(max($x, [$box xMin]), [$box xMax] - 2 * $dbu)}]
+  set y [$box yMin]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   set best ""
   foreach leaf $leaves {
     lassign [$leaf getLocation] leaf_x leaf_y
@@ -128,7 +156,7 @@ foreach iterm $memory_clocks {
     }
   }
   $iterm connect [[$best findITerm Y] getNet]
-  puts "cts: [[$iterm getInst] getName] clock on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+  puts "cts: memory clock gate [$gate getName] at [format %.1f [expr {double($x) / $dbu}]] [format %.1f [expr {double($y) / $dbu}]] on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
 repair_clock_nets
 set register_roots {}
