@@ -427,8 +427,10 @@ Memories
 
 Every macro has one port and reads in one cycle (218 ps clock to output in
 the typical view, the only one the kit gives, so it is timed with a 10%
-derate). It drives unknown data in a cycle after which it was not read, so
-read data is captured only in the cycle after a read. The kit's models OR a
+derate). Its clock is gated with its ``ce`` (section Clocks), so in a cycle
+without a read its output keeps the last value, or goes unknown if the
+macro was clocked without ``ce`` during a reset or in shift. Read data is
+therefore captured only in the cycle after a read. The kit's models OR a
 write into the old word, so the wrappers name behavioural models whose write
 replaces the word for the testbench and the four-state simulation.
 
@@ -739,7 +741,7 @@ period (888.9 ps).
 Every clock gate is a ``clock_gate``, an ICG whose enable is the unit's
 enable ORed with its domain's synchronized reset, so gated registers see
 edges while a synchronous reset is held. Its test enable is ``scan_en``.
-The partition has 59 gates and the spine 21.
+The partition has 67 gates and the spine 22.
 
 .. list-table::
    :header-rows: 1
@@ -751,8 +753,9 @@ The partition has 59 gates and the spine 21.
      - gates
    * - partition
      - boundary
-     - lookup buffer entries, one gate each
-     - 4
+     - lookup buffer entries, one gate each, the fill word (with
+       ``fill_valid``) and the page-table reply (with ``ptw_rsp_valid``)
+     - 6
    * - partition
      - ``tap_expander``
      - conversion registers, held footprint position
@@ -773,6 +776,10 @@ The partition has 59 gates and the spine 21.
      - ``depth_filter``
      - descriptor and weights of each slot
      - 16
+   * - partition
+     - SRAM wrappers
+     - page-table SRAM, tag SRAM and the four bank SRAMs, one gate each
+     - 6
    * - spine
      - ``request_input``
      - lookup register
@@ -801,6 +808,22 @@ The partition has 59 gates and the spine 21.
      - ``register_port``
      - held request (``reg_clk``)
      - 1
+   * - spine
+     - SRAM wrapper
+     - second-level page-table SRAM
+     - 1
+
+Each SRAM wrapper gates its macro's clock with its ``ce``. A macro therefore
+sees a rising clock edge in a cycle in which it reads or writes, in every
+cycle while its domain's reset is held, and in every cycle of shift
+(``scan_en`` high). Any check on the macros' clock edges must allow for the
+last two. With its clock stopped a macro keeps its output. The enable has
+its setup at the gate's clock pin, which is clocked earlier than the macro
+by the gate's delay. Gating takes the SRAMs' clock power down by the share
+of cycles without an access, since each macro's timing view charges a fixed
+energy on every clock edge whatever ``ce_in`` does. In the workload ``ce`` is
+high 4.4% of the cycles on the page-table SRAM, 21 to 23% on each bank SRAM
+and 27.9% on the tag SRAM.
 
 Resets
 ======
@@ -1062,13 +1085,15 @@ Clock tree
 ==========
 
 The partition's clock pin is at the middle of its pin edge, and its tree of
-LVT ``BUFx12`` buffers reaches every flop and SRAM clock pin. The SRAM clock
-pins are taken off the tree while it is built, because the tree builder would
-give them a macro tree of their own clocked well before the flops. Each then
-gets a leaf buffer of its own in the row nearest its pin, fed from the net
-that feeds the nearest ungated register leaf. The clock pin of bank 1 faces
-the bank channel, which has no rows, so its buffer stands in the row at the
-channel's mouth.
+LVT ``BUFx12`` buffers reaches every flop and SRAM clock pin. The SRAMs'
+clock gates are taken off the tree while it is built, because the tree
+builder would give the SRAMs a macro tree of their own clocked well before
+the flops. Each gate is then placed in the row nearest its SRAM's clock pin
+and gets a leaf buffer of its own beside it, fed from the net that feeds the
+nearest ungated register leaf. The clock pin of bank 1 faces the bank
+channel, which has no rows, so its gate stands in the row at the channel's
+mouth. The gates are sized up from the RTL's ``ICGx1`` to ``ICGx4``, because
+the ``ICGx1`` took 70 to 150 ps at SS to drive an SRAM's 25 fF clock pin.
 
 Behind a clock gate the tree builder leaves its leaf buffers at the branch
 points of the gate's H-tree, not at their clusters: in run 022 the leaf of
@@ -1090,9 +1115,10 @@ tried and left out, because each raised buffer loaded the net above it and the
 tree swung further with every round. Six rounds at most are run.
 
 The top's tree starts at the south pin. The four partition clock pins and the
-spine's SRAM are taken off the clock net before the tree is built. The spine's
-registers get the tree builder's tree, and the SRAM is hung on its nearest
-ungated leaf. The partitions are fed by an H of nine placed ``BUFx12`` buffers,
+spine SRAM's clock gate are taken off the clock net before the tree is built.
+The spine's registers get the tree builder's tree, and the SRAM's gate, sized
+to ``ICGx4`` and placed in the row nearest the SRAM's clock pin, is hung on
+its nearest ungated leaf. The partitions are fed by an H of nine placed ``BUFx12`` buffers,
 found from the pin and SRAM positions: a trunk from the foot up the spine to
 halfway between the two rows of partition pins, a north and a south branch of
 equal length, and a buffer beside each pin, so every copy sees the same cells

@@ -46,6 +46,14 @@ set_timing_derate -late 1.10 -cell_delay $memories
 if {![info exists ::env(TIMING_VIEW)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
+
+# clock edge of the slow view
+# without a driver the view saw an ideal clock edge, and every clock-to-output arc came out about
+# 6 ps faster than in place, where the top's partition buffer delivers 18 to 21 ps of slew at SS
+# (run 033). the fast view keeps the ideal edge, the earlier one for hold.
+if {[info exists ::env(TIMING_VIEW)] && [info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) eq "slow"} {
+  set_input_transition 20 [get_ports clk]
+}
 set_load 10 [all_outputs]
 
 # port budgets

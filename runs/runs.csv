@@ -33,3 +33,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 032,2026-12-24,both,routing-stage repeats; trial of the new flow to final,8.4,0,4.7,0,,,,see record,top GRT/DRT repeats equal to run 031 under 8 variations; flow port timing equal to sign-off; partition trial SIGNOFF PASS; top timing group passes; EST-0104 at the top GRT vt swap
 033,2026-12-24,both,make signoff,8.4,0,4.7,0,0,3344.2,21502,171362e,SIGNOFF PASS at both levels from an empty build beside run 034; --record and --release PASS; partition +9.6 ps 9.07% hold; flat +4.6 ps skew 57.2 ps; IR 1.47% summed; check-targets PASS
 034,2026-12-24,both,make signoff,8.4,0,4.7,0,0,3344.2,21502,171362e,SIGNOFF PASS at both levels from an empty build beside run 033; every database and figure equal to run 033's
+035,2026-12-24,both,power baseline on run 033's build (no flow run),,,,,,,,on run 033,scripts/power_table.py sums equal sign-off at both levels; partition 34.62 mW of which SRAMs 26.49 (clock pins 18.16 estimate; stated 7.40; leakage 0.77; other pins 0.16); top 150.48 mW; clock tree ahead of the gates 2.00 and 1.00 mW not in a unit

@@ -156,20 +156,22 @@ module sampler_partition_tb;
     end
   end
 
+  // the beats change 1 ns after the edge, as the lookups do: set from this process right at the
+  // edge, Verilator let the fill register's gated clock take the next beat
   initial begin
     forever begin
-      @(posedge clk);
+      tick();
       if (miss_queue.size() != 0) begin
         logic [1:0] register;
         register = miss_queue.pop_front();
-        repeat (6) @(posedge clk);
+        repeat (6) tick();
         miss_credit <= 1'b1;
         for (int beat = 0; beat < 4; beat++) begin
           fill_valid <= 1'b1;
           fill_id <= register;
           fill_beat <= 2'(beat);
           fill_data <= {8{32'h3f80_0000}};
-          @(posedge clk);
+          tick();
           miss_credit <= 1'b0;
         end
         fill_valid <= 1'b0;
