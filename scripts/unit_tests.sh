@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build}/units
 cores=${NUM_CORES:-4}
 rtl=${RTL_DIR:-rtl}
-benches=${UNIT_BENCHES:-tap_expander page_translator depth_filter regroup_buffer texel_cache texel_path sampler_partition spine}
+benches=${UNIT_BENCHES:-tap_expander page_translator depth_filter regroup_buffer texel_cache texel_path sampler_partition spine sram_clock}
 run_limit=${UNIT_TIMEOUT:-120}
 mkdir -p "$build"
 
@@ -34,6 +34,7 @@ sources() {
     spine) echo "$common $rtl/request_input.sv $rtl/result_collector.sv $rtl/fill_return.sv $rtl/register_port.sv" \
       "$rtl/register_file.sv $rtl/reset_sync.sv $rtl/sync_2ff.sv $rtl/l2_miss_arbiter.sv $rtl/l2_pagetable_cache.sv" \
       "$rtl/sram_256x128.sv tb/models/fakeram_256x128.v" ;;
+    sram_clock) echo "$common $rtl/sram_256x64.sv tb/models/fakeram_256x64.v" ;;
     *) return 1 ;;
   esac
 }
@@ -45,7 +46,7 @@ runs() {
   local seed
   for seed in $seeds; do
     case $1 in
-      regroup_buffer | texel_path) echo "+seed=$seed,+verilator+seed+$seed" ;;
+      regroup_buffer | texel_path | sram_clock) echo "+seed=$seed,+verilator+seed+$seed" ;;
       texel_cache) echo "+scenario=all,+seed=$seed,+verilator+seed+$seed" ;;
       *) echo "+verilator+seed+$seed" ;;
     esac
