@@ -331,6 +331,16 @@ check-targets:
 	  TARGETS_PARTITION_PLACED_DB=$(TARGETS_PARTITION_PLACED_DB) TARGETS_TOP_PLACED_DB=$(TARGETS_TOP_PLACED_DB) \
 	  TARGETS_PIN_ORDER=doc/pin_order.rst openroad -exit -no_init -threads $(NUM_CORES) scripts/check_targets.tcl
 
+# power at the workload (TT) on a placed or built database, from an RTL run of the bench
+# POWER_SOURCE names another checkout whose RTL matches the database. at the top each partition
+# counts with the estimate of the partition's final database beside it, or with POWER_PARTITION_MW
+.PHONY: power-estimate
+POWER_LEVEL ?= sampler_partition
+POWER_DB ?= $(BUILD)/$(POWER_LEVEL)/4_cts.odb
+power-estimate:
+	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) POWER_LEVEL=$(POWER_LEVEL) POWER_DB=$(POWER_DB) \
+	  POWER_OUT=$(BUILD)/power_estimate scripts/power_estimate.sh
+
 # doc/pin_order.rst is generated here from the placed top and committed
 PIN_ORDER_DB ?= $(TOP)/3_place.odb
 pin-order:

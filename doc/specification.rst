@@ -741,7 +741,7 @@ period (888.9 ps).
 Every clock gate is a ``clock_gate``, an ICG whose enable is the unit's
 enable ORed with its domain's synchronized reset, so gated registers see
 edges while a synchronous reset is held. Its test enable is ``scan_en``.
-The partition has 67 gates and the spine 22.
+The partition has 70 gates and the spine 22.
 
 .. list-table::
    :header-rows: 1
@@ -753,9 +753,10 @@ The partition has 67 gates and the spine 22.
      - gates
    * - partition
      - boundary
-     - lookup buffer entries, one gate each, the fill word (with
-       ``fill_valid``) and the page-table reply (with ``ptw_rsp_valid``)
-     - 6
+     - lookup buffer entries, one gate each, each bank's quarter of the
+       fill word (with ``fill_valid``), and the page-table reply (with
+       ``ptw_rsp_valid``)
+     - 9
    * - partition
      - ``tap_expander``
      - conversion registers, held footprint position

@@ -7,7 +7,7 @@ build=${BUILD:-build}
 db=${POWER_DB:-$build/$level/4_cts.odb}
 out=${POWER_OUT:-$build/power_estimate}
 source_dir=${POWER_SOURCE:-.}
-min_share=${POWER_MIN_SHARE:-1.0}
+min_share=${POWER_MIN_SHARE:-5}
 cores=${NUM_CORES:-4}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
@@ -90,7 +90,7 @@ echo "$summary"
 cat "$reports/$stage.macro_clocks"
 
 # checks
-pattern='annotated ([0-9]+) of ([0-9]+) pins \(([0-9.]+) %\), ([0-9]+) key pins unannotated'
+pattern='annotated ([0-9]+) of ([0-9]+) pins \(([0-9.]+) %\), [0-9]+ of [0-9]+ registers matched, ([0-9]+) key pins unannotated'
 [[ $summary =~ $pattern ]] || fail "cannot parse $reports/$stage.summary"
 share=${BASH_REMATCH[3]}
 unannotated=${BASH_REMATCH[4]}

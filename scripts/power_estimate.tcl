@@ -43,23 +43,23 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-proc annotate {pin rate duty} {
-  if {[lindex [get_property $pin activity] 2] ni {vcd user}} {
-    set_power_activity -pins $pin -activity $rate -duty $duty -clock [get_clocks clk]
-  }
-}
-
-foreach register [get_cells -hierarchical -filter "ref_name =~ *DFF*"] {
+# every pin is looked up before any is set, because a query after a set propagates the
+# activity of the whole design again. gate and macro pins keep what read_vcd gave them.
+set settings {}
+set registers [get_cells -hierarchical -filter "ref_name =~ *DF*"]
+set matched 0
+foreach register $registers {
   set name [regsub {\$_[A-Z0-9_]+_$} [get_full_name $register] {}]
   if {![info exists activity($name)]} {
     continue
   }
+  incr matched
   lassign $activity($name) rate duty
   foreach pin [get_pins -of_objects $register -filter "direction == output"] {
     if {[get_property $pin lib_pin_name] eq "QN"} {
-      annotate $pin $rate [expr {1.0 - $duty}]
+      lappend settings $pin $rate [expr {1.0 - $duty}]
     } else {
-      annotate $pin $rate $duty
+      lappend settings $pin $rate $duty
     }
   }
 }
@@ -70,8 +70,15 @@ foreach net [get_nets -hierarchical *] {
     continue
   }
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    annotate $pin {*}$activity($name)
+    if {![string match {ICG*} [get_property [get_cells -of_objects $pin] ref_name]] && \
+        ![string match {fakeram*} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend settings $pin {*}$activity($name)
+    }
   }
+}
+
+foreach {pin rate duty} $settings {
+  set_power_activity -pins $pin -activity $rate -duty $duty -clock [get_clocks clk]
 }
 
 # annotated share
@@ -106,7 +113,7 @@ puts $channel [join $missing \n]
 close $channel
 
 # macro clock pins
-set period [expr {[lindex $::env(POWER_CLOCKS) 1] * 1e-9}]
+set period [expr {[dict get $::env(POWER_CLOCKS) clk] * 1e-9}]
 set channel [open $reports/$stage.macro_clocks w]
 foreach macro $macros {
   set pin [get_pins -of_objects $macro -filter "lib_pin_name == clk"]
@@ -147,10 +154,10 @@ set stated [expr {$stated + [llength [get_cells -quiet -hierarchical -filter "re
 dict set groups macro [expr {[dict get $groups macro] + $stated}]
 dict set groups total [expr {[dict get $groups total] + $stated}]
 
-set summary [format "power-estimate: %s %s total %.2f mW (clock %.2f, sequential %.2f, combinational %.2f, macro %.2f with %.2f stated), annotated %d of %d pins (%.1f %%), %d key pins unannotated, clock %s" \
+set summary [format "power-estimate: %s %s total %.2f mW (clock %.2f, sequential %.2f, combinational %.2f, macro %.2f with %.2f stated), annotated %d of %d pins (%.1f %%), %d of %d registers matched, %d key pins unannotated, clock %s" \
   $design [file tail $::env(STAGE_IN)] [dict get $groups total] [dict get $groups clock] [dict get $groups sequential] \
   [dict get $groups combinational] [dict get $groups macro] $stated $annotated $pins [expr {100.0 * $annotated / $pins}] \
-  [llength $missing] $clock_tree]
+  $matched [llength $registers] [llength $missing] $clock_tree]
 puts $summary
 set channel [open $reports/$stage.summary w]
 puts $channel $summary

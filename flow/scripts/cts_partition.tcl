@@ -30,9 +30,12 @@ puts "cts: [llength $memory_gates] memory clock gates taken off the tree"
 # RVT and SLVT are barred while it is built, so that its buffers and dummy loads are LVT as well.
 # leaf clusters are kept within 30 um, since a leaf of 15 fill-queue flops spread over 34 by
 # 33 um at the default 50 um gave 80 ps of clock slew at TT against sign-off's 60 ps.
+# the clock gates are the tree builder's macro sinks, in clusters of four by default. the H-tree
+# above them takes one more level past 15 clusters, which with 61 gates put 40 ps on the whole
+# partition; clusters of five keep them at 13.
 set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -macro_clustering_size 5 -repair_clock_nets
 
 # leaf buffers to their sinks
 # behind a clock gate the tree builder leaves a leaf buffer at its H-tree branch point: in run 022
@@ -177,6 +180,7 @@ proc clock_output {inst} {
   return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
 }
 # sinks and child nodes on a node's output net
+# a dummy load of the tree builder can be a buffer whose output is unconnected
 proc clock_children {net} {
   set sinks {}
   set nodes {}
@@ -186,7 +190,7 @@ proc clock_children {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] || [string match fakeram* $master]} {
       lappend sinks $inst
-    } elseif {[regexp {^(BUF|ICG)} $master]} {
+    } elseif {[regexp {^(BUF|ICG)} $master] && [[clock_output $inst] getNet] ne "NULL"} {
       lappend nodes $inst
     }
   }

@@ -4,8 +4,9 @@ module power_dump;
 
   initial begin
     if ($value$plusargs("power_vcd=%s", file)) begin
+      // the scope argument is ignored by Verilator, which traces what dump.vlt leaves on
       $dumpfile(file);
-      $dumpvars(0, bohorok_tex_tb.dut.u_part_sw);
+      $dumpvars(0, bohorok_tex_tb.dut);
     end
   end
 
