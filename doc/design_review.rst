@@ -182,6 +182,29 @@ Findings on the plan
        cycles with four spare.
      - ``test=latency`` (19 cycles on the RTL of e90397e and in runs 018
        and 019)
+   * - R16
+     - The plan said that a gated SRAM sees a clock edge only when it reads
+       or writes. ``clock_gate`` ORs the synchronized reset into its enable
+       and ``scan_en`` opens it in shift, so a check written from that
+       sentence fails in every cycle of a core reset and of shift.
+     - minor
+     - The specification (section Clocks) states both exceptions, and that
+       a macro keeps its output while its clock is stopped.
+     - unit bench ``sram_clock`` (five seeds): it counts the macro's clock
+       edges against the cycles with ``ce``, with the reset held or with
+       ``scan_en`` high, and checks the read data after each read and its
+       hold over idle cycles. It fails with the gate held open and with the
+       reset left out of the gate.
+   * - R17
+     - The six SRAMs' 26.49 mW did not add up from the parts the plan named
+       (18.2 mW on clock pins and 7.4 mW stated give 25.6 mW).
+     - minor
+     - The plan names the macros' leakage (0.77 mW) and their other pins
+       (0.16 mW) as the rest.
+     - run 035 (``scripts/power_table.py`` on run 033's build: power by
+       group, by cell kind and by unit at both levels, each sum equal to
+       sign-off's total) and the same table on the release build
+       (RELEASE_RUN)
 
 Findings from a second reading
 ==============================

@@ -124,11 +124,14 @@ if {![llength $leaves]} {
 }
 foreach iterm $memory_clocks {
   set gate [$iterm getInst]
-  set memory_pin [[[[$gate findITerm GCLK] getNet] getITerms] 0]
+  set memory_pin ""
   foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[string match fakeram* [[[$pin getInst] getMaster] getName]]} {
       set memory_pin $pin
     }
+  }
+  if {$memory_pin eq ""} {
+    error "[$gate getName] drives no memory clock pin"
   }
   $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
   lassign [$memory_pin getAvgXY] -> x y
@@ -219,8 +222,10 @@ set middle_y [expr {($south + $north) / 2.0}]
 
 # the branch ends stand clear above the memory, and as far below the north pins as above the south ones
 set memory_top 0
-foreach iterm $memory_clocks {
-  set memory_top [expr {max($memory_top, [[[$iterm getInst] getBBox] yMax])}]
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set memory_top [expr {max($memory_top, [[$inst getBBox] yMax])}]
+  }
 }
 set branch [expr {min($middle_y - $south, $middle_y - $memory_top - 2 * $dbu)}]
 
@@ -326,6 +331,39 @@ proc balance {} {
 puts "cts: before balance, partitions later than the spine by [format %.1f [balance_error]] ps"
 set delays 0
 balance
+
+# memory gate's tap
+# on a leaf net the gate put the memory's clock 75 ps after the spine's mean, so it is tried on
+# each net up the ungated chain above that leaf, and stays where the memory's clock arrival
+# comes nearest the spine's mean
+foreach gate_clock $memory_clocks {
+  set gate [$gate_clock getInst]
+  set memory_pin [get_pins -of_objects [get_nets -of_objects [get_pins [$gate getName]/GCLK]] -filter "direction == input"]
+  set taps {}
+  set net [$gate_clock getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    lappend taps $net
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  set best ""
+  foreach tap [lrange $taps 0 2] {
+    $gate_clock disconnect
+    $gate_clock connect $tap
+    estimate_parasitics -placement
+    set offset [expr {[get_property $memory_pin arrival_max_rise] - [mean_arrival $spine_sinks]}]
+    puts "cts: [$gate getName] from [$tap getName], memory clock [format %+.1f $offset] ps from the spine's mean"
+    if {$best eq "" || abs($offset) < abs($best_offset)} {
+      set best $tap
+      set best_offset $offset
+    }
+  }
+  $gate_clock disconnect
+  $gate_clock connect $best
+  puts "cts: [$gate getName] fed from [$best getName]"
+}
+estimate_parasitics -placement
 
 # fill input registers
 # the l2_fill inputs may change right at the mean arrival, and with no common path between the
