@@ -12,10 +12,18 @@ for log in floorplan_partition pdn_partition scan_swap place; do
   fi
   # unmatched constraint objects, grid, placement and database problems
   # RSZ-0065 only says that the placement's 100 um wire limit is below the repair buffer's own
-  # optimum of 151 um, which is the setting's intent
-  if grep -E '\[(WARNING|ERROR) (STA|PSM|PDN|DPL|ODB|PPL|MPL|RSZ|ORD|GPL|TAP)-[0-9]+\]' "$build/logs/$log.log" | grep -v 'RSZ-0065'; then
+  # optimum of 151 um, which is the setting's intent. RSZ-0062 from placement's first repair,
+  # which may not use SLVT, is judged by the slack after the second.
+  if grep -E '\[(WARNING|ERROR) (STA|PSM|PDN|DPL|ODB|PPL|MPL|RSZ|ORD|GPL|TAP)-[0-9]+\]' "$build/logs/$log.log" | grep -v 'RSZ-0065' | grep -v 'RSZ-0062'; then
     echo "FAIL: tool warnings in $log.log"
     status=1
+  fi
+  if grep -q 'RSZ-0062' "$build/logs/$log.log"; then
+    final=$(grep -E '^place: worst slack max' "$build/logs/$log.log" | tail -n 1 | awk '{print $5}')
+    if [ "$log" != place ] || [ -z "$final" ] || awk -v slack="$final" 'BEGIN { exit !(slack < 0) }'; then
+      echo "FAIL: setup left unrepaired in $log.log (final worst slack '${final}')"
+      status=1
+    fi
   fi
 done
 
