@@ -45,14 +45,22 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L}
 # wire is then on its input, which carries one load. the balance below then evens the delays.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+# a dummy load of the tree builder on the leaf's net moves with it: left at the branch point, it
+# kept the leaf of bank 1's fill-queue entry 3 there, 15 to 23 um from its ten flops, with 60.9 ps
+# of clock slew at TT after routing (run 037).
 set moved_leaves 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   set sx 0.0
   set sy 0.0
   set count 0
+  set dummies {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+      continue
+    }
     if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
       set count 0
       break
@@ -72,9 +80,13 @@ foreach inst [$block getInsts] {
   if {abs($cx - $bx) + abs($cy - $by) <= 10 * $dbu} continue
   set nx [expr {min(max($cx - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set ny [expr {min(max($cy - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  puts "cts: leaf [$inst getName] moved [format %.1f [expr {double(abs($cx - $bx) + abs($cy - $by)) / $dbu}]] um to its $count flops"
+  puts "cts: leaf [$inst getName] moved [format %.1f [expr {double(abs($cx - $bx) + abs($cy - $by)) / $dbu}]] um to its $count flops[expr {[llength $dummies] ? " with [llength $dummies] dummy loads" : ""}]"
   $inst setLocation $nx $ny
   $inst setPlacementStatus PLACED
+  foreach dummy $dummies {
+    $dummy setLocation $nx $ny
+    $dummy setPlacementStatus PLACED
+  }
   incr moved_leaves
 }
 puts "cts: $moved_leaves leaf buffers moved to their flops"

@@ -379,6 +379,61 @@ puts [format "eco: slew, worst over the %.0f ps target %.1f -> %.1f ps, %d drive
   $slew_target $slew_worst_before $slew_worst_after $slew_swaps [llength $over] \
   [expr {[llength $over] ? ": [join [lmap entry [lrange $over 0 9] {format {%s %.1f ps} {*}$entry}] {, }]" : ""}]]
 
+# clock slew
+# sign-off holds clock slew to 60 ps at TT, which this stage does not load. on the routed
+# partition of run 037 the worst clock pin read 65.3 ps at SS and 60.9 ps at TT, so a flop's clock
+# pin over 55 ps at SS has the clock buffer that drives its net swapped one threshold voltage
+# faster. sign-off counts the flops' clock pins alone (5,668 in the partition). the swap is kept where the pin's slew falls, the worst setup slack stays at the
+# setup margin or above (or where it was, if lower), and the hold slack of the buffer's sinks stays
+# at the hold margin or above (or where it was). a buffer above a partition is left.
+set clock_slew_target 55.0
+proc clock_slew_pins {target} {
+  set found {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $target} {
+      lappend found [list [get_full_name $pin] $slew]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $found]
+}
+set clock_slew_swaps 0
+set over [clock_slew_pins $clock_slew_target]
+set clock_slew_before [expr {[llength $over] ? [lindex $over 0 1] : 0.0}]
+set tried_drivers {}
+foreach entry $over {
+  lassign $entry name slew
+  set inst [pin_driver_inst $name]
+  if {$inst eq "" || [$inst getName] in $tried_drivers || ![regexp {^BUF.*_ASAP7_75t_(L|R)$} [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend tried_drivers [$inst getName]
+  if {[catch {clock_sinks $inst} sinks]} {
+    continue
+  }
+  set slew_before [get_property [get_pins $name] slew_max]
+  set setup_before [sta::worst_slack_cmd max]
+  set hold_before [sinks_hold $sinks]
+  set master_before [$inst getMaster]
+  if {![flavour_swap $inst faster]} continue
+  set slew_after [get_property [get_pins $name] slew_max]
+  set setup_after [sta::worst_slack_cmd max]
+  set hold_after [sinks_hold $sinks]
+  if {$slew_after < $slew_before && $setup_after >= min($setup_margin, $setup_before) && $hold_after >= min($hold_margin, $hold_before)} {
+    puts [format "eco: clock slew at %s %.1f -> %.1f ps, %s to %s, setup %.1f -> %.1f ps, hold below it %.1f -> %.1f ps" \
+      $name $slew_before $slew_after [$inst getName] [[$inst getMaster] getName] $setup_before $setup_after $hold_before $hold_after]
+    incr clock_slew_swaps
+  } else {
+    $inst swapMaster $master_before
+    sta::delays_invalid
+  }
+}
+set over [clock_slew_pins $clock_slew_target]
+set clock_slew_after [expr {[llength $over] ? [lindex $over 0 1] : 0.0}]
+puts [format "eco: clock slew, worst over the %.0f ps target %.1f -> %.1f ps, %d buffers swapped, %d pins left over it%s" \
+  $clock_slew_target $clock_slew_before $clock_slew_after $clock_slew_swaps [llength $over] \
+  [expr {[llength $over] ? ": [join [lmap entry [lrange $over 0 9] {format {%s %.1f ps} {*}$entry}] {, }]" : ""}]]
+
 # every change must be a swap on the same layout
 set swaps 0
 foreach inst [$block getInsts] {
@@ -400,7 +455,7 @@ foreach inst [$block getInsts] {
 if {[dict size $cells_before] != [llength [$block getInsts]]} {
   error "the repair removed cells"
 }
-puts "eco: $swaps cells swapped to another threshold voltage, $setup_swaps for setup, [llength $skew_swaps] clock cells for useful skew, $hold_swaps for hold and $slew_swaps for slew"
+puts "eco: $swaps cells swapped to another threshold voltage, $setup_swaps for setup, [llength $skew_swaps] clock cells for useful skew, $hold_swaps for hold, $slew_swaps for slew and $clock_slew_swaps for clock slew"
 
 write_db $::env(STAGE_OUT)
 
