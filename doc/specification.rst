@@ -1102,8 +1102,10 @@ bank 1's fill-queue entry 1 stood 56 um from its 15 flops, and gave 128.4 ps
 of clock slew at TT against sign-off's 60 ps. A leaf buffer that drives only
 flops and stands more than 10 um from their centroid is therefore moved to
 it right after the tree is built, so that the long wire is on its input,
-which carries one load. Eight leaves move, and the slew at TT is 41.9 ps
-(run 026).
+which carries one load. A dummy load that the tree builder put on the leaf's
+net moves with it. Left behind, one kept the leaf of bank 1's fill-queue
+entry 3 at its branch point, 15 to 23 um from its ten flops, with 60.9 ps of
+clock slew at TT (run 037).
 
 The tree builder balances each clock gate's subtree on its own, which left
 the sinks of run 017 spread over 76.5 ps. The tree is therefore balanced
@@ -1293,8 +1295,11 @@ repaired at global route with a 10% margin below the kit's 320 ps. The last
 misses are repaired on the routed database by threshold-voltage swaps alone,
 which move no pin and need no new wire: data cells towards SLVT for setup,
 where a register is clocked early the clock buffer above it one step slower,
-data cells towards RVT for hold, and for slew the cell that drives the net one
-step faster.
+data cells towards RVT for hold, for slew the cell that drives the net one
+step faster, and for clock slew the clock buffer above a flop whose clock pin
+is over 55 ps at SS one step faster. Sign-off holds clock slew to 60 ps at
+TT, which the ECO does not load, and on the routed partition of run 037 the
+worst clock pin read 65.3 ps at SS against 60.9 ps at TT.
 
 The flow times the design as sign-off does. Each port budget counts from the
 register whose clock arrives nearest the mean of all registers, and that
@@ -1375,6 +1380,72 @@ the stage's log names what is left. In run 033 the ECO took the partition
 from +6.6 to +9.6 ps with one data cell, and the top from +1.4 to +8.4 ps with
 three data cells and one clock buffer slowed above 382 registers, whose hold
 stayed at +4.7 ps. No pin was over the slew target at either level.
+
+Partition views and flat timing
+-------------------------------
+
+The ECO and sign-off time the top on the partition's Liberty views, and flat
+timing times both netlists together. The views are written without a port
+driver, because ``write_timing_model`` would fold the driver into every arc,
+and the slow view of release 1.0.1 therefore saw an ideal clock edge at the
+copy's ``clk`` pin. Its clock-to-output arcs are indexed by load alone. In
+place the top's partition buffer delivers the edge with 18 to 21 ps of slew
+at SS, and the copy's first clock buffer is 5.1 ps slower than in the view.
+Every other term of the path is equal within 0.7 ps, the derate is the same
+on both sides, and common-path pessimism is zero on both, because the copies'
+branch and the spine's leave the ``clk`` port separately. On the worst flat
+path of run 033 (``u_part_sw`` ``res_valid`` to the enable of the result
+collector's buffer-3 clock gate, setup at SS in ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term, run 033
+     - flat
+     - view
+     - difference
+   * - top's tree to the copy's branch buffer
+     - 239.5 ps
+     - 240.2 ps
+     - -0.7 ps
+   * - clock net into the copy
+     - 3.0 ps
+     - 2.4 ps
+     - +0.5 ps
+   * - first clock buffer in the copy
+     - 27.5 ps
+     - 22.4 ps
+     - +5.1 ps
+   * - rest of the copy's tree, clock to output and data path
+     - 416.6 ps
+     - 416.6 ps
+     - 0.0 ps
+   * - output buffer and the net to the spine
+     - 73.5 ps
+     - 73.1 ps
+     - +0.4 ps
+   * - spine path to the gate's enable
+     - 389.5 ps
+     - 388.9 ps
+     - +0.6 ps
+   * - slack
+     - +4.6 ps
+     - +10.6 ps
+     - -5.9 ps
+
+Flat setup lay below the view on every output of the four copies, by 5.0 to
+6.4 ps on the functional outputs with less than 350 ps of slack, and the
+difference grows by about 0.3 ps for each ps of slew at ``clk``. The ECO's
+8 ps margin covers the spread between repeated runs, which moves flat timing
+as much as the view, so flat timing needs the same margin. The slow view is
+therefore written with 20 ps of transition at ``clk``, which adds 5.95 ps to
+every clock-to-output arc (6.2 ps with the derate), and the ECO then repairs
+the outputs to its margin on figures that flat timing matches. The fast view
+keeps the ideal edge, whose earlier arcs are the pessimistic side for hold.
+On paths into a copy the view reads setup 22 to 35 ps above flat timing,
+because its setup and hold arcs are single values without a slew index or a
+derate. The worst of those paths kept +108.3 ps flat in run 033, so no
+margin is added for them.
 
 Figures
 =======

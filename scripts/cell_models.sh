@@ -28,8 +28,12 @@ done
 echo "write_verilog -noattr $output.liberty.v" >> "$script"
 yosys -q -s "$script" > "$output.yosys.log" 2>&1 || { tail -n 20 "$output.yosys.log"; exit 1; }
 
-# the clock gate, whose Liberty has a state table that yosys leaves out
+# the clock gates, whose Liberty has a state table that yosys leaves out. every size that the
+# netlists use (the flow sizes the memories' gates up) takes the ICGx1 model under its own name.
 cat "$output.liberty.v" tests/units/models/ICGx1_ASAP7_75t_L.v > "$output.new"
+cat "$@" | grep -oE '\bICG[A-Za-z0-9]+_ASAP7_75t_[A-Z]+\b' | sort -u | while read -r cell; do
+  grep -q "^module $cell\b" "$output.new" || sed "s/^module ICGx1_ASAP7_75t_L\b/module $cell/" tests/units/models/ICGx1_ASAP7_75t_L.v >> "$output.new"
+done
 
 # physical cells without pins
 cat "$@" | sed -nE 's/^ *([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+) +[^ ]+ +\(\);$/\1/p' | sort -u | while read -r cell; do
