@@ -203,8 +203,8 @@ Findings on the plan
        (0.16 mW) as the rest.
      - run 035 (``scripts/power_table.py`` on run 033's build: power by
        group, by cell kind and by unit at both levels, each sum equal to
-       sign-off's total) and the same table on the release build
-       (RELEASE_RUN)
+       sign-off's total) and the same table on the release build of
+       run 038
 
 Findings from a second reading
 ==============================
@@ -292,6 +292,8 @@ Mutants left by the benches
 
 Sign-off draws 30 mutants at each level. Two survived the benches of run 031
 and of its repeat on another machine, and each now has a test that kills it.
+One survived the locked testbench of release 1.1 (run 038), and a unit
+bench kills it.
 
 .. list-table::
    :header-rows: 1
@@ -330,3 +332,13 @@ and of its repeat on another machine, and each now has a test that kills it.
        line's last word while a one-texel stream keeps bank 0 read. The
        second line must complete first and be the line evicted and fetched
        again (4, 8 and 4 line requests). The mutant gives 5, 7 and 4.
+   * - top, 17 (run 038)
+     - ``rtl/sram_256x64.sv:22``, the reset of bank 0's SRAM clock gate in
+       ``u_part_se`` stuck at 1, so the gate stays open and the macro is
+       clocked in every cycle
+     - A macro clocked without ``ce`` only loses its held output, and the
+       design reads the output only in the cycle after a read, so no port
+       changes. The testbench is locked for release 1.1, and the gap is
+       listed in the sign-off pending list.
+     - unit bench ``sram_clock``, which fails with ``FAIL output ... not
+       held`` when the gate's enable is held at 1

@@ -7,8 +7,9 @@ which holds the spine and four copies of the hardened partition
 ``sampler_partition``. The chip places it from its LEF, connects 597 signal
 pins on its south edge and two supply nets on M9, and times it from its
 Liberty views or from its netlist and SPEF. Both levels are signed off in
-run 033 (release 1.0.1), and the figures below come from ``make signoff`` of
-that run and from the reading of its views (``make view-readback``, run 033).
+run 038 (release 1.1), and the figures below come from ``make signoff`` of
+that run, its ``--release`` runs and the reading of its views
+(``make view-readback``), unless a figure names run 033 (release 1.0.1).
 
 Views
 =====
@@ -60,9 +61,9 @@ and nothing from the build's stages. In ``shift`` it leaves ``scan_en`` free,
 because OpenSTA passes no clock edge through a clock gate whose ``SE`` input
 is held at 1, and the registers behind the gates would go untimed.
 
-On the views of run 033 the read-back gives sign-off's worst slacks in
-``func``: setup +8.4 ps and hold +14.1 ps at SS, setup +157.6 ps and hold
-+4.7 ps at FF. In ``shift`` the worst hold is +14.1 ps at SS and +4.7 ps at
+On the views of run 038 the read-back gives sign-off's worst slacks in
+``func``: setup +8.7 ps and hold +16.5 ps at SS, setup +139.4 ps and hold
++4.2 ps at FF. In ``shift`` the worst hold is +16.5 ps at SS and +4.2 ps at
 FF, as in sign-off. A path from the free ``scan_en`` input, which sign-off
 holds constant and does not time, would show here first, and none is worst.
 
@@ -74,7 +75,7 @@ port delays count from the clock edge at the pin, with no message.
 Outline and pins
 ================
 
-The block is 232.47 by 353.16 um (run 033). Its LEF obstructs M1 to M9 over
+The block is 232.47 by 353.16 um (run 038). Its LEF obstructs M1 to M9 over
 the whole block but a margin of 1.08 um on the west and east sides and
 1.06 um on the north side, so no chip wire can cross it. Inside, signals
 use M1 to M7 and the top's grid uses M8 and M9.
@@ -83,7 +84,7 @@ Every signal pin is on the south edge at the foot of the spine, between
 x = 88.860 and 143.628 um, alternately on M5 (299 pins, 24 by 192 nm) and M7
 (298 pins, 32 by 256 nm). The order is the shader core's pin order and is
 held from RTL freeze on. Bohorok-TEX pin order lists every pin with its layer
-and position. The layout of run 033 matches it pin for pin
+and position. The layout of run 038 matches it pin for pin
 (``make check-targets``: 597 pins written, 597 in the layout, none moved).
 The groups lie from west to east as follows, every bus from bit 0 upward:
 
@@ -140,34 +141,36 @@ difference comes out of the neighbour's port budget. The same holds for
      - ``reg_clk`` latency
      - ``reg_clk`` spread
    * - SS
-     - 456.9 ps
-     - 22.5 ps over 1,088 registers
-     - 181.9 ps
+     - 461.2 ps
+     - 25.5 ps over 1,088 registers
+     - 176.8 ps
      - 11.7 ps over 82 registers
    * - TT
-     - 343.7 ps
-     - 14.5 ps
-     - 135.8 ps
+     - 347.8 ps
+     - 18.7 ps
+     - 132.0 ps
      - 8.8 ps
    * - FF
-     - 279.5 ps
-     - 11.9 ps
-     - 110.5 ps
+     - 283.5 ps
+     - 18.7 ps
+     - 107.3 ps
      - 7.2 ps
 
 The latency is the mean, over the top's port registers on each clock, of
 the rising edge's arrival, which is the point that ``at_mean_arrival`` gives
 the port delays; the spread is the latest register's distance from it. Both
-are sign-off's port skew figures of run 033. The four partition clock pins
-are reached at 252.4 to 252.8 ps at SS at the tree stage (placement
-estimates, run 033). In flat timing the copies' registers sit at means of
-479.5 to 487.1 ps and the spine's at 488.3 ps (run 033).
+are sign-off's port skew figures of run 038. The four partition clock pins
+are reached at 252.5 to 252.8 ps at SS at the tree stage (placement
+estimates). In flat timing the copies' registers sit at means of 503.4 to
+508.8 ps and the spine's at 492.9 ps. The SRAMs are clocked through their
+clock gates and count among the sinks of the flat figures (insertion
+540.5 ps, skew 81.1 ps).
 
 The latency at FF is 0.61 of that at SS. A neighbour's tree that scales
 differently between the corners can match it at one corner only, and the
 difference at the other must be budgeted. A neighbour clocked earlier than
 stated takes that time from the hold margin of the block's inputs at FF,
-where the block's worst hold slack is +4.7 ps (run 033). A chip timed
+where the block's worst hold slack is +4.2 ps. A chip timed
 on the Liberty views needs no separate figure, because the views carry the
 clock-tree path in their arcs.
 
@@ -221,12 +224,13 @@ no hold check. Every functional output comes straight from a register, and
 the ``l2_fill_*`` inputs go into an input register with no logic in front of
 it. ``l2_fill_valid`` also enables that register's clock gate, through the
 port buffer and an OR gate, and the gate sits at the top of its branch of
-the tree. In run 033 at SS the path takes 125.2 ps from the pin to the
-gate's enable, the gate's clock arrives 179.8 ps before the registers' mean
-from which the budget counts (308.8 against 488.6 ps), and the enable needs
-48.2 ps of setup and the 27 ps of uncertainty. That leaves the fabric its
-489 ps and 17.1 ps more. The slack left at the ports in ``func``, from
-sign-off of run 033:
+the tree. In run 033 at SS the path took 125.2 ps from the pin to the
+gate's enable, the gate's clock arrived 179.8 ps before the registers' mean
+from which the budget counts (308.8 against 488.6 ps), and the enable needed
+48.2 ps of setup and the 27 ps of uncertainty. That left the fabric its
+489 ps and 17.1 ps more. That path was not broken out again in run 038,
+where no input path at SS is below the +8.7 ps in the table. The slack left
+at the ports in ``func``, from sign-off of run 038:
 
 .. list-table::
    :header-rows: 1
@@ -237,19 +241,19 @@ sign-off of run 033:
      - hold at SS
      - hold at FF
    * - inputs
-     - +8.4 ps (``shd_res_ready`` to the enable of the result collector's
-       buffer-0 clock gate); ``l2_fill_valid`` +17.1 ps
-     - at least +14.1 ps, the block's worst hold
-     - at least +4.7 ps, the block's worst hold
+     - +8.7 ps (``l2_req_ready`` to the enable of the miss arbiter's
+       output clock gate)
+     - at least +16.5 ps, the block's worst hold
+     - at least +4.2 ps, the block's worst hold
    * - outputs
-     - +49.3 ps (``l2_req_data[10]``)
-     - +177.2 ps (``reg_rdata[8]``)
-     - +97.0 ps (``reg_rdata[8]``)
+     - +12.5 ps (``l2_req_data[63]``)
+     - +165.0 ps (``scan_out[0]``)
+     - +86.5 ps (``scan_out[0]``)
 
 Supplies and power
 ==================
 
-``VDD`` and ``VSS`` are the only supply nets. In the LEF of run 033 each has
+``VDD`` and ``VSS`` are the only supply nets. In the LEF of run 038 each has
 21 straps on M9, 1.6 um wide and 10.8 um apart, running from y = 1.071 to
 352.089 um, with ``VDD`` at x = 11.08 + 10.8k um and ``VSS`` at
 x = 5.68 + 10.8k um (k = 0 to 20). The chip's grid must feed every strap along
@@ -257,16 +261,18 @@ its length, because sign-off's IR check takes the whole strap as an ideal
 source.
 
 At the sustained workload (``test=workload``, ``func``, TT) the block takes
-150.5 mW, of which 138.5 mW is the four partitions at the 34.62 mW of their
-own sign-off run (run 033). That is 215 mA at 0.7 V. These figures rest on the
-SRAMs' stated power and are estimates.
+87.0 mW, of which 77.9 mW is the four partitions at the 19.49 mW of their own
+sign-off run. That is 124 mA at 0.7 V, against 150.5 mW and 215 mA in release
+1.0.1 (run 033). The SRAMs' clocks are gated with their enables, and the
+SRAMs' power rests on the kit's views, which charge a fixed energy on every
+clock edge, and on their stated power, so these figures are estimates.
 
 The chip's static IR drop limit is 3% per rail. The block's sign-off shares
 it out as 2.0% for the top's grid and 1.0% for the partition's, each measured
 from ideal supplies at that level's pins, because the drops of the two levels
 add. The block therefore takes up to the whole 3%, and the chip's grid must
 deliver the supply at the M9 straps without a drop of its own. Measured in
-run 033:
+run 038:
 
 .. list-table::
    :header-rows: 1
@@ -277,19 +283,19 @@ run 033:
      - VSS
    * - ``sampler_partition``
      - 1.0%
-     - 0.49%
-     - 0.41%
+     - 0.32%
+     - 0.28%
    * - ``bohorok_tex``, with each copy at its own run's power
      - 2.0%
-     - 0.98% (6.88 mV at ``u_part_nw``)
-     - 0.95% (6.65 mV at ``u_part_sw``)
+     - 0.67% (4.69 mV)
+     - 0.74% (5.15 mV)
    * - both levels
      - 3.0%
-     - 1.47%
-     - 1.36%
+     - 0.99%
+     - 1.02%
 
-The block takes 1.47% of the chip's 3%, which leaves 1.53% to the chip's
-grid.
+The block takes at most 1.02% of the chip's 3%, which leaves 1.98% to the
+chip's grid.
 
 Resets
 ======
@@ -358,7 +364,7 @@ and reaches ``scan_out`` through a segment of spine flops. The chains are:
 
 Every top chain shifts its data out true, not inverted. A full load of a
 core chain takes 3,258 cycles (32.6 us). Every chain shifted in the scan
-simulation of run 033's final netlists.
+simulation of run 038's final netlists.
 
 Register port
 =============
@@ -379,7 +385,8 @@ Estimates
 Every SRAM of the block has a typical Liberty view only (``fakeram_256x64``,
 ``fakeram7_256x32``, ``fakeram_32x46`` and ``fakeram_256x128``), which serves
 every corner with a 10% derate on its delays, and its power is the stated
-figure (1.5, 1.0, 0.4 and 2.5 mW). The following therefore rest on those
+figure (1.5, 1.0, 0.4 and 2.5 mW), which counts whether or not the macro is
+clocked. The following therefore rest on those
 models and are estimates:
 
 - the slow and fast Liberty views of both levels,

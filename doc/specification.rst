@@ -1105,7 +1105,8 @@ it right after the tree is built, so that the long wire is on its input,
 which carries one load. A dummy load that the tree builder put on the leaf's
 net moves with it. Left behind, one kept the leaf of bank 1's fill-queue
 entry 3 at its branch point, 15 to 23 um from its ten flops, with 60.9 ps of
-clock slew at TT (run 037).
+clock slew at TT (run 037). In run 038 32 leaves move, 19 of them with a
+dummy load, and the worst clock slew at TT is 44.9 ps.
 
 The tree builder balances each clock gate's subtree on its own, which left
 the sinks of run 017 spread over 76.5 ps. The tree is therefore balanced
@@ -1142,21 +1143,27 @@ derate):
 
    * - segment
      - budget at SS
-     - measured (run 033)
+     - measured (run 038)
    * - partition clock pin to flop or SRAM clock pin
      - 240 to 300 ps, at most 60 ps apart
-     - at the tree stage 261.5 to 302.3 ps (40.9 ps), mean 279.3 ps,
-       placement estimates; extracted, sign-off puts the port registers at a
-       mean of 248.1 ps within 29.9 ps
+     - at the tree stage 261.0 to 312.6 ps (51.6 ps), mean 282.9 ps, SRAM
+       clock pins 275.6 to 308.4 ps, placement estimates; extracted,
+       sign-off puts the port registers at a mean of 249.3 ps within
+       22.3 ps
    * - clock port to partition clock pins
      - equal for all four copies, within 5 ps
-     - 252.4 to 252.8 ps at the tree stage (placement estimates)
+     - 252.5 to 252.8 ps at the tree stage (placement estimates)
    * - total, against the 595 ps limit
      - at most 570 ps
-     - flat, extracted: the copies' registers at 460.3 to 517.4 ps (means
-       479.5 ps ``u_part_ne``, 479.7 ps ``u_part_nw``, 486.4 ps
-       ``u_part_se``, 487.1 ps ``u_part_sw``, each 49.6 ps wide), the
-       spine's at 466.7 to 512.2 ps; insertion 517.4 ps, skew 57.2 ps
+     - flat, extracted: the copies' registers at 477.0 to 540.5 ps (means
+       503.4 ps ``u_part_ne``, 503.8 ps ``u_part_nw``, 507.7 ps
+       ``u_part_se``, 508.8 ps ``u_part_sw``, each 58.2 ps wide), the
+       spine's at 459.4 to 518.8 ps; insertion 540.5 ps, skew 81.1 ps
+
+At the tree stage the memory gates' enables keep +20.0 ps of setup at SS at
+their clock pins, which are clocked one gate delay before the memories
+(run 038). The latest tree-stage sink is the bank 1 SRAM, whose gate stands
+at the bank channel's mouth.
 
 The flops and clock buffers are LVT (named first), and clock wires are
 estimated on M5 with its own RC. Skew and insertion across both levels are
@@ -1203,52 +1210,52 @@ plus 20 ps, rounded up to 10 ps). In ``shift`` every partition port has 6 ns.
      - direction
      - flat need (run 021)
      - budget outside the partition
-     - each copy's need (run 033)
+     - each copy's need (run 038)
    * - ``lk_*``, ``ptw_rsp_*``, ``ptw_req_credit``
      - input
      - 407.3 ps
      - 430 ps
-     - sw 258.4, nw 403.2, se 243.0, ne 405.6 ps
+     - sw 253.7, nw 407.1, se 233.9, ne 409.5 ps
    * - ``lk_credit``, ``ptw_req_*``
      - output
      - 239.0 ps
      - 340 ps
-     - sw 151.3, nw 250.3, se 152.8, ne 254.6 ps
+     - sw 144.1, nw 226.7, se 153.4, ne 271.1 ps
    * - ``res_credit``, ``cfg_*``
      - input
      - 319.5 ps
      - 340 ps
-     - sw 254.6, nw 306.4, se 250.6, ne 302.8 ps
+     - sw 250.3, nw 306.3, se 249.4, ne 303.0 ps
    * - ``res_*``, ``evt_*``
      - output
      - 463.1 ps
      - 590 ps
-     - sw 453.9, nw 379.0, se 448.4, ne 357.1 ps
+     - sw 437.7, nw 380.5, se 432.1, ne 366.3 ps
    * - ``rst_n``
      - input
      - 238.8 ps
      - 260 ps
-     - sw 216.2, nw 230.3, se 216.0, ne 232.3 ps
+     - sw 212.3, nw 212.1, se 213.3, ne 212.8 ps
    * - ``fill_*``, ``miss_credit``
      - input
      - 357.2 ps
      - 420 ps (380 ps up to run 028)
-     - sw 325.9, nw 363.5, se 329.8, ne 365.5 ps
+     - sw 306.8, nw 365.3, se 309.6, ne 367.5 ps
    * - ``miss_*``
      - output
      - 396.3 ps
      - 470 ps
-     - sw 354.1, nw 312.8, se 441.7, ne 312.6 ps
+     - sw 344.0, nw 309.8, se 407.8, ne 304.9 ps
    * - ``scan_*``
      - both
      - none (no function in ``func``)
      - 533.3 ps
      - not measured
 
-Each copy's need in run 033 is measured by ``scripts/port_budgets.tcl`` on
-the routed design of run 033, linked flat at SS in ``func``, and every need
+Each copy's need in run 038 is measured by ``scripts/port_budgets.tcl`` on
+the routed design of run 038, linked flat at SS in ``func``, and every need
 lies within its budget. The closest are the north copies' ``lk_*`` and
-``ptw_rsp_*`` inputs (405.6 ps against 430 ps), whose spine registers stand
+``ptw_rsp_*`` inputs (409.5 ps against 430 ps), whose spine registers stand
 at the foot, about 180 um from those pins. In run 028 the north copies'
 ``fill_*`` inputs had needed 390.5 and 392.5 ps against the 380 ps budget of
 that run; the partition is closed against 420 ps since run 031.
@@ -1278,8 +1285,18 @@ each partition into 16 equal spans from edge to edge, one on its middle, each
 row a VSS and a VDD strap of 0.48 um, 0.12 um apart. Every crossing of a row
 with a partition's M5 pin gets a stack through M6 and M7 with a 0.078 um cut
 pitch, which the deck's V6 spacing of 45 nm needs, and M6 landing shapes of
-0.444 um, under the 0.64 um maximum. With about 36 mW a partition, a stack
-carries about 0.2 mA.
+0.444 um, under the 0.64 um maximum. With about 36 mW a partition (release
+1.0.1), a stack carried about 0.2 mA, and with 19.5 mW (run 038) about
+0.1 mA.
+
+At the workload (TT) a partition draws at most 24.0 mW and the unit, with its
+four copies, at most 105.0 mW. Sign-off gives 19.49 mW and 86.98 mW in run 038,
+against 34.62 mW and 150.48 mW before the SRAMs' clocks were gated (run
+033). Each SRAM's view charges 1.345 pJ on every clock edge whatever
+``ce_in`` does, so the SRAMs' clock pins took 18.16 mW of a partition and
+take 3.73 mW with the gates. The rest of the SRAMs' power is their stated
+power (7.40 mW a partition), their leakage (0.77 mW) and their other pins
+(0.08 mW). These figures rest on the kit's SRAM views and are estimates.
 
 Cells are LVT, RVT and SLVT. SLVT is used only where repair needs it, at most
 32% of cells at each level. Hold buffers stay under 10% of cell area at each
@@ -1445,7 +1462,9 @@ keeps the ideal edge, whose earlier arcs are the pessimistic side for hold.
 On paths into a copy the view reads setup 22 to 35 ps above flat timing,
 because its setup and hold arcs are single values without a slew index or a
 derate. The worst of those paths kept +108.3 ps flat in run 033, so no
-margin is added for them.
+margin is added for them. In run 038 flat setup at SS is +8.3 ps, on a path
+inside ``u_part_sw``, with the top's sign-off on the views at +8.7 ps, and
+the worst path out of a copy keeps +68.9 ps (``u_part_sw`` ``res_valid``).
 
 Figures
 =======

@@ -34,3 +34,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 033,2026-12-24,both,make signoff,8.4,0,4.7,0,0,3344.2,21502,171362e,SIGNOFF PASS at both levels from an empty build beside run 034; --record and --release PASS; partition +9.6 ps 9.07% hold; flat +4.6 ps skew 57.2 ps; IR 1.47% summed; check-targets PASS
 034,2026-12-24,both,make signoff,8.4,0,4.7,0,0,3344.2,21502,171362e,SIGNOFF PASS at both levels from an empty build beside run 033; every database and figure equal to run 033's
 035,2026-12-24,both,power baseline on run 033's build (no flow run),,,,,,,,on run 033,scripts/power_table.py sums equal sign-off at both levels; partition 34.62 mW of which SRAMs 26.49 (clock pins 18.16 estimate; stated 7.40; leakage 0.77; other pins 0.16); top 150.48 mW; clock tree ahead of the gates 2.00 and 1.00 mW not in a unit
+036,2026-12-24,both,partition to views; top tree stage,,,,,,,,2671801,SRAM clock gates; top tree stage stopped on a script fault; tree-stage trials of ICGx4 memory gates and of the fill-word gates (see the record)
+037,2026-12-24,both,make signoff,5.6,0,4.8,0,0,3332.2,21431,2395d34 then ea9b70c,partition clocks failed (60.9 ps at TT) and scan-sim had no ICGx4 model; power 19.48 / 86.98 mW; flat +5.6 ps skew 74.7 ps
+038,2026-12-24,both,make signoff,8.7,0,4.2,0,0,3332.6,21427,96d412b then 5fbada4,release 1.1; every check passed but record (old figures); --record and --release PASS at both levels; power 19.49 / 86.98 mW; flat +8.3 ps skew 81.1 ps; IR 1.06% summed

@@ -1,30 +1,30 @@
 name,figure,value
 bohorok_tex,bench_hit_latency_cycles,19
 bohorok_tex,bench_lookups_per_cycle,0.992
-bohorok_tex,cell_area_um2,3344.2
+bohorok_tex,cell_area_um2,3332.58
 bohorok_tex,core_area_um2,80838.8
 bohorok_tex,die_area_um2,82099.1
 bohorok_tex,excepted_endpoints,1760
 bohorok_tex,exceptions,8
-bohorok_tex,hold_slack_ns,0.004745
+bohorok_tex,hold_slack_ns,0.004242
 bohorok_tex,max_delays_ns,10.8889
 bohorok_tex,period_ns,0.8889
-bohorok_tex,power_mw,150.478
-bohorok_tex,setup_slack_ns,0.008354
-bohorok_tex,synth_cells,15585
-bohorok_tex,timed_endpoints,17898
-bohorok_tex,wire_length_um,345093
+bohorok_tex,power_mw,86.9796
+bohorok_tex,setup_slack_ns,0.008696
+bohorok_tex,synth_cells,15588
+bohorok_tex,timed_endpoints,17900
+bohorok_tex,wire_length_um,344834
 sampler_partition,bench_hit_latency_cycles,19
 sampler_partition,bench_lookups_per_cycle,0.992
-sampler_partition,cell_area_um2,4641.37
+sampler_partition,cell_area_um2,4675.57
 sampler_partition,core_area_um2,14325
 sampler_partition,die_area_um2,14878.1
 sampler_partition,excepted_endpoints,0
 sampler_partition,exceptions,2
-sampler_partition,hold_slack_ns,0.007444
+sampler_partition,hold_slack_ns,0.004262
 sampler_partition,period_ns,0.8889
-sampler_partition,power_mw,34.6167
-sampler_partition,setup_slack_ns,0.009612
-sampler_partition,synth_cells,25137
-sampler_partition,timed_endpoints,23748
-sampler_partition,wire_length_um,217166
+sampler_partition,power_mw,19.4868
+sampler_partition,setup_slack_ns,0.008285
+sampler_partition,synth_cells,25329
+sampler_partition,timed_endpoints,23770
+sampler_partition,wire_length_um,220421

@@ -12,53 +12,85 @@ depth texels from a texel cache and returns a 16-bit visibility. It is built in 
 The top of run 033 (232.47 by 353.16 um), drawn from its merged GDS by `make pictures`
 (`scripts/gds_picture.py`, active layer, M3 and M4): the four copies of `sampler_partition` with
 their own layout, the spine between them, and the SRAMs, which have no layout of their own, white.
-The routed partition alone is in `doc/images/sampler_partition_routed.png`.
+The routed partition alone is in `doc/images/sampler_partition_routed.png`. Release 1.1 keeps the
+floorplan, and the picture was not redrawn from run 038.
 
 ## Targets and results
 
-**Both levels are signed off at release 1.0.1 (171362e).** Two `make signoff` runs from empty build
-folders, in two fresh checkouts of 171362e, side by side at 6 threads (runs 033 and 034), each give
-`SIGNOFF PASS sampler_partition` and `SIGNOFF PASS bohorok_tex`, flat timing that meets setup and
-hold in `func` and `shift`, and a pass from every own check (`runs/033-two-clean-runs.rst`). The
-two runs' databases and figures are equal, but for dates and source paths. Every figure below comes from run 033. Sign-off
-figures are in `runs/signoff.csv`, recorded with `--record` on run 033's build.
+**Both levels are signed off at release 1.1.** In release 1.1 each SRAM's clock is gated with its
+`ce`, and so are the partition's fill word and page-table reply registers. `make signoff` ran from
+an empty build folder in a fresh clone (run 038, `runs/038-release-1.1.rst`). It built both levels
+and passed every check at both levels, and every own check, except sign-off's `record`. That check
+compares each figure with `runs/signoff.csv`, which still held release 1.0.1's power, since power
+is what release 1.1 changes. `signoff run --record` then wrote run 038's figures at both levels,
+and `signoff run --release` passed at both levels on that build. The figures below come from
+run 038.
 
-| target | limit | measured (run 033) | source |
+| target | limit | measured (run 038) | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at both levels | PASS at both levels, in runs 033 and 034 alike | `make signoff` |
+| sign-off verdict | SIGNOFF PASS at both levels | `--release` PASS at both levels; in `make signoff` every check passed except `record` before the new figures were recorded | `signoff` |
+| power at the workload (TT), partition | at most 24.0 mW (goal) | 19.49 mW (estimate: kit SRAM views) | `signoff` |
+| power at the workload (TT), top with its four copies | at most 105.0 mW (goal) | 86.98 mW (estimate: kit SRAM views) | `signoff` |
 | sustained lookups a cycle (`lookups_per_cycle`) | at least 0.99 | 0.992 | bench `test=workload` in sign-off |
 | hit latency (`hit_latency_cycles`) | at most 22 cycles | 19 | bench `test=latency` in sign-off |
-| partition setup / hold at SS, FF (sign-off, extracted) | 0 ps | +9.6 ps (`res_data[1]` output) / +15.7 ps SS, +7.4 ps FF | `signoff` |
-| top setup / hold (sign-off, partitions by their views) | 0 ps | +8.4 ps (`shd_res_ready` to the enable of the result collector's buffer-0 clock gate) / +14.1 ps SS, +4.7 ps FF | `signoff` |
-| flat setup / hold across both levels, `func` | 0 ps | +4.6 ps (`u_part_sw/res_valid` to the enable of the result collector's buffer-3 clock gate) / +14.1 ps SS, +4.7 ps FF | `make flat-timing` |
-| flat setup / hold, `shift` | 0 ps | +1,411.3 ps / +14.1 ps SS, +4.7 ps FF | `make flat-timing` |
-| worst slew at SS | at most 320 ps | 274.8 ps partition, 243.7 ps top | `signoff` |
-| insertion delay to any flop or SRAM clock pin, flat | at most 595 ps | 517.4 ps | `make flat-timing` |
-| clock skew across both levels, flat | at most 100 ps | 57.2 ps (spine mean 488.3 ps, copies' means 479.5 to 487.1 ps) | `make flat-timing` |
-| partition clock latency (from its pin, SS) | 240 to 300 ps, at most 60 ps apart | 248.1 ps mean at the port registers, within 29.9 ps (sign-off); flat per copy in the specification | `signoff`, `make flat-timing` |
-| partition port budgets | each copy's flat need within its budget | every pin group within; closest `lk_*`/`ptw_rsp_*` of `u_part_ne`, 405.6 ps against 430 ps | `scripts/port_budgets.tcl` |
-| clock slew at TT | at most 60 ps | 42.3 ps partition, 46.9 ps top | `signoff` |
-| static IR drop, both levels added | at most 3% | partition 0.49% + top 0.98% (VDD) = 1.47% | `signoff`, `make check-targets` |
-| power at the workload (TT) | stated | 34.62 mW a partition, 150.5 mW the top with its four copies (estimate: typical-only SRAM models) | `signoff` |
-| partition utilization, 1:2 | 54% (52 to 56%) | 55.3%, 86.78 x 171.45 um | `make check-targets` |
+| partition setup / hold at SS, FF (sign-off, extracted) | 0 ps | +8.3 ps (bank 1 fill queue to the bank SRAM's data input) / +16.4 ps SS, +4.3 ps FF | `signoff` |
+| top setup / hold (sign-off, partitions by their views) | 0 ps | +8.7 ps (`l2_req_ready` to the enable of the miss arbiter's output clock gate) / +16.5 ps SS, +4.2 ps FF | `signoff` |
+| flat setup / hold across both levels, `func` | 0 ps | +8.3 ps (the partition's own worst path, in `u_part_sw`) / +16.5 ps SS, +4.2 ps FF; out of a copy at least +68.9 ps | `make flat-timing` |
+| flat setup / hold, `shift` | 0 ps | +1,030.3 ps / +16.5 ps SS, +4.2 ps FF | `make flat-timing` |
+| worst slew at SS | at most 320 ps | 303.4 ps partition, 258.4 ps top | `signoff` |
+| insertion delay to any flop or SRAM clock pin, flat | at most 595 ps | 540.5 ps | `make flat-timing` |
+| clock skew across both levels, flat | at most 100 ps | 81.1 ps (spine mean 492.9 ps, copies' means 503.4 to 508.8 ps) | `make flat-timing` |
+| partition clock latency (from its pin, SS) | 240 to 300 ps, at most 60 ps apart | 249.3 ps mean at the port registers, within 22.3 ps (sign-off) | `signoff` |
+| partition port budgets | each copy's flat need within its budget | every pin group within; closest `lk_*`/`ptw_rsp_*` of `u_part_ne`, 409.5 ps against 430 ps | `scripts/port_budgets.tcl` |
+| clock slew at TT | at most 60 ps | 44.9 ps partition, 33.1 ps top | `signoff` |
+| static IR drop, both levels added | at most 3% | worst of each level added: partition 0.32% (VDD) + top 0.74% (VSS) = 1.06% | `signoff`, `make check-targets` |
+| partition utilization, 1:2 | 54% (52 to 56%) | 55.5%, 86.78 x 171.45 um | `make check-targets` |
 | channels between partitions | at most 12 um | 8.07 um | `make check-targets` |
-| SLVT share | at most 32% | 22.6% partition, 21.5% top | `make check-targets` |
-| hold buffers | under 10% of cell area | 9.07% partition, 6.60% top, 8.69% flat | `make check-targets` |
+| SLVT share | at most 32% | 22.6% partition, 21.6% top | `make check-targets` |
+| hold buffers | under 10% of cell area | 8.91% partition, 6.40% top, 8.53% flat | `make check-targets` |
 | pin edges and written pin order | every pin on the spine side; the order in `doc/pin_order.rst` | 521 of 521 partition pins on the spine edge; 597 top pins at the foot, 0 moved | `make check-targets` |
 | DRC and LVS | no marker outside the stock classes; clean LVS | both levels pass | `signoff` |
-| scan shift through every chain | every chain | 4 partition chains of 1,417 flops (inverted); 8 top chains of 3,258 and one of 90 (true) | `make scan-sim` |
+| scan shift through every chain | every chain | 4 partition chains of 1,417 flops (inverted); the top's chains of 26,154 flops in all | `make scan-sim` |
 | no control output unknown after reset (four-state) | none | none at either level | `make fourstate-sim` |
-| mutants caught (top / partition draw) | see limits | 30 of 30 / 30 of 30, the partition's with its own bench as an extra bench (29 of 30 at a release, where that bench does not count) | `signoff` |
-| hand-off views read back | the top times on the partition's views | as sign-off in both modes: setup +8.4 ps, hold +14.1 ps at SS and +4.7 ps at FF | `make view-readback` |
+| hand-off views read back | the top times on the partition's views | as sign-off in both modes: setup +8.7 ps, hold +16.5 ps at SS and +4.2 ps at FF | `make view-readback` |
+| mutants caught (top / partition draw) | 85% of 30, 70% of 20 in control | 29 of 30 / 30 of 30, control 20 of 20 at both; the top's survivor is listed below | `signoff` |
+
+Power by group and by cell kind, from sign-off's instance report (`scripts/power_table.py`),
+release 1.0.1 (run 033) against 1.1 (run 038). The SRAM rows rest on the kit's SRAM views, which
+charge a fixed energy on every clock edge, and on the stated macro power, so they and the saving
+are estimates.
+
+| mW at the workload (TT) | partition 1.0.1 | partition 1.1 | top 1.0.1 | top 1.1 |
+|---|---:|---:|---:|---:|
+| total | 34.62 | 19.49 | 150.48 | 86.98 |
+| macro group (SRAMs; at the top with the four copies) | 26.49 | 11.99 | 144.12 | 80.63 |
+| clock group | 2.48 | 2.27 | 1.71 | 1.71 |
+| sequential group | 3.68 | 3.30 | 1.41 | 1.41 |
+| combinational group | 1.97 | 1.92 | 3.24 | 3.22 |
+| leakage, in the above | 0.88 | 0.88 | 0.21 | 0.21 |
+| SRAMs, internal power (clock pins 18.16 and 3.73 at the partition) | 18.20 | 3.78 | 3.03 | 0.06 |
+| SRAMs, stated macro power | 7.40 | 7.40 | 2.50 | 2.50 |
+| SRAMs, leakage | 0.77 | 0.77 | 0.13 | 0.13 |
+| the four copies, at their own run | | | 138.47 | 77.95 |
+| clock buffers and inverters | 2.44 | 2.21 | 1.70 | 1.70 |
+| clock gates | 0.04 | 0.07 | 0.02 | 0.02 |
+| flops | 3.68 | 3.30 | 1.41 | 1.41 |
+| hold cells | 0.07 | 0.08 | 0.09 | 0.09 |
+| repair buffers | 0.16 | 0.16 | 2.39 | 2.37 |
+| other logic | 1.74 | 1.69 | 0.76 | 0.77 |
+
+Of the partition's 15.13 mW saving, 14.42 mW is the SRAM clock pins and 0.61 mW flops and clock
+buffers behind the new fill-word and reply gates. Across the 60 units of a GPU that is 63.5 mW a
+unit, about 3.8 W (estimate).
 
 Size, against the plan's estimates of 25,000 cells a partition, 14,000 for the spine and 114,000
-in all (as placed): synthesis gives 25,137 cells a partition and 15,585 for the top, 116,133 in
-all; placement holds 25,961 standard cells a partition and 18,336 at the top, 122,180 in all; the
-routed databases hold 31,087 a partition and 21,502 at the top, 145,850 in all, of which 4,124 a
-partition and 2,163 at the top are hold cells (run 033, `make check-targets`).
+in all (as placed): synthesis gives 25,329 cells a partition and 15,588 for the top; placement
+holds 26,181 standard cells a partition and 18,342 at the top, 123,066 in all; the routed
+databases hold 31,306 a partition and 21,427 at the top, 146,651 in all, of which 4,085 a
+partition and 2,089 at the top are hold cells (run 038, `make check-targets`).
 
-SRAM timing rests on typical-only views with a 10% derate, and SRAM power on the stated figures, so
-the timing and power figures are estimates.
+SRAM timing rests on typical-only views with a 10% derate, and SRAM power on those views and the
+stated figures, so the timing and power figures are estimates.
 
 ## Releases
 
@@ -66,31 +98,43 @@ the timing and power figures are estimates.
 |---|---|---|---|
 | 1.0 | f9eedc6 | run 031's build only | `make signoff` at f72c2ff, whose flow f9eedc6 keeps, passed at both levels on this machine in 1 h 59 min (run 031). A second `make signoff` at f9eedc6, from a fresh clone on another machine of the same kind at the same 6 threads, took 5 h 34 min and failed at the top: setup -3.0 ps at SS on `l2_fill_valid` to `u_fill_return/u_in_gate/u_icg/ENA` (flat timing the same), and a slew of 333.9 ps at `u_result_collector/_3325_/Y` against 320 ps. The partition's figures were equal to run 031's. |
 | 1.0.1 | 171362e | runs 033 and 034, each from an empty build | both `make signoff` runs pass at both levels, with every own check, in 1 h 55 min each side by side (6 threads each) on this machine; `signoff run --release` passes at both levels on run 033's build |
+| 1.1 | tag `release-1.1`, the commit that records run 038 | run 038, from an empty build | `make signoff` from an empty build in 2 h 10 min at 6 threads: every check at both levels and every own check pass except `record`, which held release 1.0.1's power; `--record` and then `--release` pass at both levels on that build. The run started at 96d412b, and the checkout moved to 5fbada4 during the top's routing, which changes only the scan simulation's cell models and the specification; no flow stage reads either. `make signoff` was not run again at the release commit after the figures were recorded |
 
-Release 1.0.1 changes no RTL. The flow now times port paths as sign-off does, so that its ECO
-stage repairs against sign-off's own figures, and the ECO keeps a margin on setup, hold and slew
-(specification, section Timing closure). The commits after 171362e change documents and recorded
-figures only, which no stage reads.
+Release 1.1 changes the RTL after freeze for power: each SRAM wrapper gates its macro's clock
+(specification, sections Clocks and Memories), and the partition's fill word and page-table
+reply are clocked only with their valid. The flow places each memory's gate by its clock pin and
+sizes it up, the slow partition view is written with the clock slew that the top delivers, and
+the ECO repairs clock slew too (specification, section Timing closure).
 
 ## Open items
 
-- The command whose result parted on the other machine is not named. A plain repeat and seven
-  variations of the routing stages on this machine gave equal results (run 032), and that machine's databases are
-  not available here. Release 1.0.1 rests on two independent clean runs here and on the ECO's
-  margins.
+- The top's mutant 17 survived the locked testbench: bank 0's SRAM clock gate in `u_part_se` with
+  its reset held at 1, so the gate stays open. A macro clocked without `ce` only loses a held
+  output that nothing reads, so no port changes. The unit bench `sram_clock` fails on a gate held
+  open, but the testbench is locked for this release, and the gap is listed in `signoff/pending`.
+- Power steps beyond the SRAMs and the fill and reply registers were weighed on the baseline
+  (run 035) and not taken: the clock tree (2.21 mW a partition) is the largest part left after
+  the SRAMs' stated power, while hold cells (0.08 mW) and cell leakage (about 0.1 mW) leave
+  nothing to gain, and the lookup register is loaded in almost every cycle of the workload.
+- The command whose result parted on another machine in release 1.0 is not named. A plain repeat
+  and seven variations of the routing stages on this machine gave equal results (run 032), and
+  that machine's databases are not available here.
 - The threshold-voltage swap by `repair_timing` after the top's last fresh global route stopped
-  with EST-0104 once it had an endpoint to repair. The cause is not traced, and the step is
+  with EST-0104 once it had an endpoint to repair. The cause is not traced, and the step stays
   removed; the ECO repairs those endpoints on the routed database.
 - Partition mutant 20 (the page-table credit stuck at 1) is killed only by the partition's own
-  bench, which counts as an extra bench and not at a release. The spine returns that credit with
-  the reply, so the top-level bench cannot see it.
-- Flat setup (+4.6 ps) reads 3.8 ps below the top's sign-off (+8.4 ps), on a path out of a
-  partition that the top times by the partition's Liberty view. The ECO's 8 ps margin is judged
-  on the views, as sign-off is.
+  bench, which counts as an extra bench and not at a release.
+- The top's ECO ends short of its 8 ps setup target where no swap reaches it (run 037: +6.2 ps);
+  in run 038 it reached +9.8 ps in the flow.
 - The flow times hold on port paths at FF from the register that sign-off picks at SS, so it can
-  read a few ps lower than sign-off (the partition: +4.8 ps against +7.4 ps).
+  read a few ps lower than sign-off.
 - The top's own Liberty views are not read back in a chip-level session. The SPEF is one
   extraction for all corners.
+
+Closed in release 1.1: flat setup on paths out of a copy read 5.9 ps below the view-based figure,
+because the slow partition view saw an ideal clock edge. It is now written with the 20 ps of slew
+that the top delivers (specification, section Partition views and flat timing), and in run 038
+flat setup (+8.3 ps) is at or above the ECO's margin.
 
 ## Using the repository
 
@@ -112,6 +156,8 @@ command `signoff`, which is the project's sign-off: only its `SIGNOFF PASS` coun
 | `make fourstate-sim` | four-state Icarus run of both synthesized netlists: no control output unknown after reset |
 | `make flat-timing` | both final netlists linked, each copy's SPEF read at its instance, setup and hold in both modes |
 | `make check-targets` | utilization, aspect, channels, pin edges and order, SLVT share, hold-buffer area, the summed IR drop, and the size as placed and as routed |
+| `make power-estimate` | power at the workload (TT) of a placed or built database, from an RTL run of the testbench, to judge changes before routing |
+| `scripts/power_table.py BUILD` | sign-off's power by group, cell kind and unit at both levels, each sum checked against sign-off's total |
 | `make pin-order` | writes the top's pin order into `doc/pin_order.rst` from the placed top |
 | `make unit-tests` | the unit benches of tests/units |
 | `make pictures` | the layout pictures in `doc/images` |
