@@ -21,7 +21,7 @@ ran on this build at each level, from two further clones, and wrote the new figu
 ``signoff run --release`` passed at both levels with them::
 
     SIGNOFF PASS sampler_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS bohorok_tex: TOP_RELEASE_LINE
+    SIGNOFF PASS bohorok_tex: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The top's first ``--record`` ran while the ``make signoff`` run emptied and rewrote the
 partition's sign-off folder, and its ``power``, ``ir`` and ``levels`` checks stopped with an
@@ -170,3 +170,6 @@ Not run
 
 The layout pictures were not redrawn. ``make signoff`` was not run again at the release commit
 after the figures were recorded.
+
+Local ``bash .ci/run`` at 598ab49, which holds the recorded figures, with an empty ``HOME``:
+8 passed, 0 failed, in 699 s.

@@ -28,7 +28,7 @@ run 038.
 
 | target | limit | measured (run 038) | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at both levels | `--release` PASS at both levels; in `make signoff` every check passed except `record` before the new figures were recorded | `signoff` |
+| sign-off verdict | SIGNOFF PASS at both levels | `--release` PASS at both levels (29 and 30 checks passed); in `make signoff` every check passed except `record` before the new figures were recorded | `signoff` |
 | power at the workload (TT), partition | at most 24.0 mW (goal) | 19.49 mW (estimate: kit SRAM views) | `signoff` |
 | power at the workload (TT), top with its four copies | at most 105.0 mW (goal) | 86.98 mW (estimate: kit SRAM views) | `signoff` |
 | sustained lookups a cycle (`lookups_per_cycle`) | at least 0.99 | 0.992 | bench `test=workload` in sign-off |
