@@ -4,6 +4,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# another tree of rtl/, tb/ and tests/units/ (a patched copy) can stand in for the checkout
+if [ -n "${UNIT_SOURCE_ROOT:-}" ]; then
+  case ${BUILD:-build} in
+    /*) ;;
+    *) echo "UNIT_SOURCE_ROOT needs an absolute BUILD"; exit 1 ;;
+  esac
+  cd "$UNIT_SOURCE_ROOT" || exit 1
+fi
+
 build=${BUILD:-build}/units
 cores=${NUM_CORES:-4}
 rtl=${RTL_DIR:-rtl}
