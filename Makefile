@@ -377,7 +377,7 @@ eco1_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	'DONT_USE_CELLS=$(DONT_USE)' NUM_CORES=$(NUM_CORES) SKIP_REPORT_METRICS=1
 ECO1_EDITS := flow/scripts/eco1_edits.tcl $(STAGE_COMMON)
 ECO1_ROUTE := flow/scripts/eco_route.tcl
-.PHONY: eco1 eco1-partition eco1-top eco1-views eco1-checks eco1-signoff
+.PHONY: eco1 eco1-partition eco1-top eco1-views eco1-checks
 
 # partition: netlist patch, route of the patched nets alone, timing repair by swaps, final
 $(ECO1_PARTITION)/patch.hash: $(PARTITION)/6_final.odb FORCE
@@ -518,7 +518,34 @@ eco1-checks-fail-once: $(PARTITION)/6_final.odb
 	  sta -no_init -no_splash -exit scripts/check_clock_arrivals.tcl > $(CASES)/clock_resized.log 2>&1
 	grep -E '^clock_arrivals sampler_partition: FAIL, [1-9][0-9]* of [0-9]+ sinks moved' $(CASES)/clock_resized.log
 
-# every level from the netlists to GDS, the sign-off command at each level, then the own checks
+# each copy's flat need through its partition pins against the port budgets, at SS in func
+.PHONY: port-budgets
+port-budgets:
+	mkdir -p $(FLAT_REPORTS)/budgets
+	env FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_PARTITION_SPEF=$(subst %,slow,$(FLAT_PARTITION_SPEF)) FLAT_TOP_SPEF=$(subst %,slow,$(FLAT_TOP_SPEF)) \
+	  FLAT_REPORTS=$(FLAT_REPORTS)/budgets \
+	  sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/port_budgets.tcl > $(FLAT_REPORTS)/budgets/port_budgets.log 2>&1; \
+	  status=$$?; grep -E '^(port_budgets|miss)' $(FLAT_REPORTS)/budgets/port_budgets.log; exit $$status
+
+# the own checks of the ECO'd design: against release 1.1, then those of the base on build/eco1
+eco1-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-supply-wiring NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory eco1-clock-arrivals NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory scan-sim BUILD=$(ECO1) NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory fourstate-sim BUILD=$(ECO1) || status=1; \
+	$(MAKE) --no-print-directory flat-timing BUILD=$(ECO1) NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory port-budgets BUILD=$(ECO1) NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory view-readback BUILD=$(ECO1) NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory check-targets BUILD=$(ECO1) NUM_CORES=$(NUM_CORES) \
+	  TARGETS_PARTITION_REPORT=$(BUILD)/signoff/sampler_partition_eco1/report.json \
+	  TARGETS_TOP_REPORT=$(BUILD)/signoff/bohorok_tex_eco1/report.json \
+	  TARGETS_PARTITION_PLACED_DB=$(PARTITION)/3_place.odb TARGETS_TOP_PLACED_DB=$(TOP)/3_place.odb || status=1; \
+	exit $$status
+
+# every level from the netlists to GDS, the sign-off command at each level, then the own checks,
+# and then the same for ECO 1 on the base's final databases
 # every step runs after a failure, and the target fails if any step failed
 .PHONY: signoff
 signoff: views
@@ -529,4 +556,8 @@ signoff: views
 	$(MAKE) --no-print-directory fourstate-sim BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory flat-timing BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory check-targets BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory eco1-views eco1-sources eco1-synth BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
+	signoff run signoff/sampler_partition_eco1.toml -j $(NUM_CORES) --out $(BUILD)/signoff/sampler_partition_eco1 || status=1; \
+	signoff run signoff/bohorok_tex_eco1.toml -j $(NUM_CORES) --out $(BUILD)/signoff/bohorok_tex_eco1 || status=1; \
+	$(MAKE) --no-print-directory eco1-checks BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
 	exit $$status

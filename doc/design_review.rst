@@ -5,13 +5,14 @@ Bohorok-TEX design review
 The architecture plan was reviewed against the statement of work before
 design work started, by working concrete cases through it and recomputing
 its budgets. Every finding below was shown with a failing case, and the plan
-was fixed before the RTL was written. Testbench runs are named by their
-plusargs, Murphi models by their section of the document Protocol models,
-and flow runs by their number in the run table. Every testbench run named
-below passes in the sign-off of run 031, on the RTL and in gate-level
-simulation of both levels' synthesized and final netlists, and both models
-end with ``No error found.`` "Not covered yet" marks a check that has not
-been run.
+was fixed before the RTL was written. The plan's section on ECO 1 was later
+reviewed in the same way, and its findings have a table of their own.
+Testbench runs are named by their plusargs, Murphi models by their section of
+the document Protocol models, and flow runs by their number in the run table.
+Every testbench run named in the first two tables passes in the sign-off of
+run 031, on the RTL and in gate-level simulation of both levels' synthesized
+and final netlists, and both models end with ``No error found.`` "Not
+covered yet" marks a check that has not been run.
 
 Findings on the plan
 ====================
@@ -194,7 +195,8 @@ Findings on the plan
        edges against the cycles with ``ce``, with the reset held or with
        ``scan_en`` high, and checks the read data after each read and its
        hold over idle cycles. It fails with the gate held open and with the
-       reset left out of the gate.
+       reset left out of the gate. From release 1.2 on, the top-level
+       bench's memory clock check allows for both exceptions.
    * - R17
      - The six SRAMs' 26.49 mW did not add up from the parts the plan named
        (18.2 mW on clock pins and 7.4 mW stated give 25.6 mW).
@@ -287,13 +289,111 @@ Findings from a second reading
        ``lookups_per_cycle`` 0.992 on the RTL of e90397e and in runs 018
        and 019. Covered.
 
+Findings on ECO 1
+=================
+
+One reviewer read the statement of work and the plan with its section on
+ECO 1 (release 1.2). The cases that hold are:
+
+* No register is added, so latency, scan chains and resets are unchanged.
+* NaN, infinity, NEVER and ALWAYS keep their rules.
+* An ``ID`` read during a reset follows the unchanged handshake.
+* The ECO's limits equal the levels' limits.
+* The workload draws no denormal depth, so its power and throughput can be
+  compared with release 1.1.
+
+The tests named below run on the patched copy of the sources (Bohorok-TEX
+specification, section ECO 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 27 18 13
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R18
+     - The plan copied the fan-in cone of ``score_weight`` (324 cells) into
+       the routed partition, with about as many nets rerouted in the depth
+       filter. The routed partition of release 1.1 shows 347 faults to the
+       router's own check that its GDS does not, and an incremental detailed
+       route of 16 nets beside that cone stopped with DRT-1231 after 44
+       minutes and 12.9 GB.
+     - serious
+     - Taking denormals as zero equals narrowing the both-zero term to the
+       exponent bits, so the netlist patch is an inverter in place of two
+       gates. Only the ECO's nets are routed, in a scratch session read from
+       the DEF with every other net held as fixed special wiring, and the
+       method is proven on release 1.1's partition with a trial edit first.
+     - the ECO's route (run record of the trial route and of the ECO), with
+       its count of nets rerouted and the router's check before and after
+     - In the layout patch and ``flow/scripts/eco_route.tcl``. The trial
+       route rerouted no net outside its edit.
+   * - R19
+     - [frozen] ``layers`` holds every shape on a layer. The partition's
+       grid shares M1, M2 and M5 with its signals, so holding the grid by
+       layer fails on the first new pin or wire.
+     - minor
+     - The top keeps M8 and M9, which carry only its grid, by layer. A
+       script of the project's own (``make eco1-supply-wiring``) compares
+       the supply wiring and supply pins of release 1.1 and the ECO at both
+       levels. The removed cells are listed under ``except``.
+     - ``make eco1-checks-fail-once``: the script passes on release 1.1's
+       partition against itself and fails on it with one M5 strap cut
+       (``tests/cases/cut_strap.tcl``)
+     - In the sign-off configurations and the Makefile. Seen to fail on
+       the cut strap.
+   * - R20
+     - The plan put the top's change in the ``reg_clk`` domain. ``ID`` is
+       selected into ``ack_rdata_q``, which is clocked by ``clk``, so the
+       patch would have been timed on the wrong clock.
+     - minor
+     - The changed registers are ``ack_rdata_q[1:0]``, timed on ``clk``
+       under the register port's ``set_max_delay`` of one period.
+     - the top ECO's setup on those endpoints (run record of the ECO)
+     - In the top's patch, which passes sign-off's ``equiv`` and ``rtl``
+   * - R21
+     - A bound on nets rerouted taken from the cones fails when the router
+       moves a neighbour. ``clock_tree`` compares only the tree's cells,
+       places and sinks, so a clock wire that the router moves is not
+       caught, while hold at FF has only a few ps to spare.
+     - minor
+     - The bound comes from the trial route. A script of the project's own
+       (``make eco1-clock-arrivals``) holds every clock sink's arrival
+       within 2 ps of release 1.1.
+     - ``make eco1-checks-fail-once``: the script passes on release 1.1's
+       partition against itself and fails on it with one clock buffer a
+       size down (``tests/cases/resize_clock_buffer.tcl``, 1,430 sinks
+       moved, the largest by 2.82 ps)
+     - In the Makefile and the ECO's goals. Only 6 of the partition's 82
+       ``BUFx12`` tree buffers move a sink by more than 2 ps when resized
+       one size down, and only late rising arrivals at SS are compared.
+   * - R22
+     - The depth filter's unit bench draws 0x0000_0001 and 0x8000_0001 and
+       compares them by value, so it fails on the patched RTL.
+     - minor
+     - That bench's model is in the patch and takes denormals as zero, and
+       the unit benches run on the patched copy.
+     - ``make eco1-unit-tests``, and ``make eco1-bench-fails-on-1.1``,
+       which runs the directed tests on release 1.1's RTL and passes only
+       when it sees all 18 expected failures
+     - In the patch. On release 1.1's RTL 112 of the 640 denormal cases
+       fail at each of five seeds, the spine bench fails its ``ID`` read,
+       and ``test=denormals`` fails its ``ID`` read and 448 lookup results.
+
 Mutants left by the benches
 ===========================
 
 Sign-off draws 30 mutants at each level. Two survived the benches of run 031
 and of its repeat on another machine, and each now has a test that kills it.
-One survived the locked testbench of release 1.1 (run 038), and a unit
-bench kills it.
+One survived the locked testbench of release 1.1 (run 038). The memory clock
+check of release 1.2's top-level bench kills it, and a unit bench does too,
+so the top's draw scores 30 of 30, where run 038 scored 29. With that check
+the top's mutants 19, 22 and 23, which hold a reset active, fail instead of
+hanging.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +438,10 @@ bench kills it.
        clocked in every cycle
      - A macro clocked without ``ce`` only loses its held output, and the
        design reads the output only in the cycle after a read, so no port
-       changes. The testbench is locked for release 1.1, and the gap is
-       listed in the sign-off pending list.
-     - unit bench ``sram_clock``, which fails with ``FAIL output ... not
-       held`` when the gate's enable is held at 1
+       changes. Release 1.1's testbench was locked and did not watch the
+       macros' clocks.
+     - ``test=latency``, through the top-level bench's memory clock check:
+       bank 0's model fails on a clock edge without ``ce_in`` once the core
+       has been out of reset for six cycles (Bohorok-TEX specification,
+       section Verification). The unit bench ``sram_clock`` also fails, with
+       ``FAIL output ... not held``, when the gate's enable is held at 1.

@@ -379,6 +379,37 @@ Register port). The crossing into ``clk`` lies inside the block and is
 bounded by its own constraints, so the chip times no path between the
 register port and ``clk``.
 
+Releases
+========
+
+Release 1.2 is release 1.1 with ECO 1. Software sees two differences, and
+tells the releases apart by ``ID``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - ``ID`` (address 0x000)
+     - 0x4254_5801
+     - 0x4254_5802
+   * - a denormal reference or texel depth in the compare
+     - compared by value
+     - taken as zero of its sign
+
+In release 1.2 a denormal depth equals +0, -0 and every other denormal, is
+greater than every negative normal and less than every positive normal
+(Bohorok-TEX specification, section Function). A lookup whose reference and
+texel depths hold no denormal returns the same result in both releases.
+Ports, register addresses, latency and throughput are the same.
+
+Release 1.2's hand-off views are written by ``make eco1-views`` to
+``build/eco1/views``, with the same file names and ports as release 1.1's
+views from ``make views``. The figures in the other sections of this document
+are those of release 1.1.
+
 Estimates
 =========
 

@@ -8,7 +8,9 @@ credit-based fill port, and by software through a register port on its own
 clock. Inside, the spine talks to each of the four sampler partitions over a
 credit-based boundary. Formats of lookups, results, page-table entries and
 texel lines are given in the Bohorok-TEX specification, section Function and
-section Memories.
+section Memories. In the depth compare behind a result's visibility, release
+1.1 compares a denormal reference or texel depth by value, and release 1.2
+takes it as zero of its sign.
 
 Top ports
 =========
@@ -309,7 +311,7 @@ not listed read 0 and ignore writes.
      - ``ID``
      - RO
      - 31:0
-     - 0x4254_5801
+     - 0x4254_5801 in release 1.1, 0x4254_5802 in release 1.2
      - block identifier
    * - 0x001
      - ``CONTROL``

@@ -116,11 +116,55 @@ Results leave in any order, and the pixel tag identifies them.
      - ALWAYS
      - always
 
-The compare is an exact IEEE 754 comparison of the two FP32 values, so +0
-equals -0, every ordered compare (LESS, EQUAL, LEQUAL, GREATER, GEQUAL) is
-false when either value is NaN, and NOTEQUAL is true when either value is NaN.
-NEVER and ALWAYS do not look at the values. Denormal depths are compared by
-value. Unlike the coordinates, they are not taken as zero.
+The compare is an IEEE 754 comparison of the two FP32 values, so +0 equals
+-0, every ordered compare (LESS, EQUAL, LEQUAL, GREATER, GEQUAL) is false when
+either value is NaN, and NOTEQUAL is true when either value is NaN. NEVER and
+ALWAYS do not look at the values. A denormal depth (exponent field 0, mantissa
+not 0) is treated by release:
+
+* Release 1.1 compares a denormal reference or texel depth by value.
+* Release 1.2 takes a denormal reference or texel depth as zero of its sign
+  before the compare, as the tap arithmetic does with a denormal coordinate.
+
+In release 1.2 a denormal therefore equals +0, -0 and every other denormal,
+is greater than every negative normal and less than every positive normal.
+NaN, infinity, NEVER and ALWAYS keep their rules. The two releases can give
+different results only when both depths have an exponent field of 0, at least
+one of them is a denormal and their bit patterns differ. Examples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reference
+     - texel
+     - function
+     - release 1.1
+     - release 1.2
+   * - 0x0000_0001
+     - 0x8000_0001
+     - EQUAL
+     - fails
+     - passes
+   * - 0x0000_0001
+     - 0x0000_0000
+     - GREATER
+     - passes
+     - fails
+   * - 0x807F_FFFF
+     - 0x8000_0000
+     - LESS
+     - passes
+     - fails
+   * - 0x0000_0001
+     - 0x0080_0000
+     - LESS
+     - passes
+     - passes
+   * - 0x8000_0001
+     - 0x8080_0000
+     - GREATER
+     - passes
+     - passes
 
 Tap arithmetic
 --------------
@@ -1466,6 +1510,216 @@ margin is added for them. In run 038 flat setup at SS is +8.3 ps, on a path
 inside ``u_part_sw``, with the top's sign-off on the views at +8.7 ps, and
 the worst path out of a copy keeps +68.9 ps (``u_part_sw`` ``res_valid``).
 
+ECO 1
+=====
+
+Release 1.2 is release 1.1 (commit 598ab49) with ECO 1, which takes denormal
+depths as zero in the compare (section Function) and sets ``ID`` to
+0x4254_5802, where release 1.1 reads 0x4254_5801. No port, register address,
+latency or throughput changes. Release 1.1's RTL, scripts, constraints and
+make rules stay as released, so ``make`` still rebuilds its databases, and
+the ECO is made on those databases.
+
+Patched sources
+---------------
+
+The RTL and test changes are one patch, ``eco/eco1.patch``. It changes
+``fp32_compare``, the ``ID`` value in ``bohorok_pkg``, the reference model's
+compare (and lets a run set single texels), the depth filter bench's model
+and its directed cases, the top-level bench's ``ID`` values and its new run
+``test=denormals``, and the spine bench's ``ID`` check. ``make eco1-sources``
+applies it without fuzz to a copy of ``rtl/``, ``tb/`` and ``tests/units/``
+under ``build/eco1/src``, and removes the copy when a hunk does not apply.
+``make eco1-synth`` synthesizes the copy with the release's settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesized cells
+     - release 1.1
+     - release 1.2
+   * - ``sampler_partition``
+     - 25,335
+     - 25,337
+   * - ``fp32_compare`` in it
+     - 273
+     - 275
+   * - ``bohorok_tex``
+     - 15,593
+     - 15,611, with only ``register_file`` changed
+
+This netlist is the ECO's reference for sign-off's ``equiv`` check. The layout
+patch below differs from it in structure, which equivalence allows.
+
+Layout patch
+------------
+
+The layout patch is the smallest logic difference, not a copy of the changed
+registers' fan-in cones. In ``fp32_compare`` a denormal taken as zero gives
+exactly the results of narrowing the both-zero term from bits 30:0 of each
+operand to the exponent bits 30:23, because a denormal against a normal
+already orders by sign and magnitude, as a zero would. At the top, ``ID`` is
+the only register whose read value has a constant in bits 1:0, so the read
+data's bits 1:0 need to change only in the cycle that loads ``ID``, an access
+that is not a write, at address 0. No register is added, removed or renamed,
+so the scan chains and clock trees are those of release 1.1.
+
+In release 1.1's routed partition the both-zero term is a NOR3
+(``u_depth_filter/u_compare/_468_``) of the exponent detect ``_164_``, an OR3
+that is low when both exponent fields are 0, and the two mantissa detects
+``_152_`` (texel) and ``_159_`` (reference). An OR3 (``_508_``) gives its
+complement to the equal side. In the top's netlist ``_0918_`` is high unless
+an access that is not a write reads an address below 8, and ``_0924_`` is
+high when address bits 2:0 are not 0, so their NOR is the ``ID`` load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - level
+     - edit
+     - nets
+   * - partition
+     - ``_468_`` and ``_508_`` are removed. An ``INVx1`` of ``_164_``
+       (``eco1_both_zero``) takes ``_468_``'s place and drives ``_165_``,
+       and ``_508_``'s one load (``_538_`` pin A1) moves to ``_164_``. The
+       mantissa detects keep their other loads, the NaN detects among them.
+       The 14 free sites are filled with filler. 1 cell added, 2 removed,
+       none moved.
+     - ``_152_``, ``_159_``, ``_164_`` and ``_165_`` rerouted, ``_205_``
+       removed
+   * - top
+     - A NOR2 (``eco1_id_decode``) of ``_0918_`` and ``_0924_`` gives the
+       ``ID`` load. An OA21 (``eco1_rdata_bit0``) ANDs bit 0's next value
+       with the OR of the two, which clears it on an ``ID`` load, and an OR2
+       (``eco1_rdata_bit1``) ORs bit 1's next value with the ``ID`` load.
+       Each cell is placed in the filler nearest its pins. 3 cells added,
+       none removed or moved.
+     - ``_0477_``, ``_0478_``, ``_0918_`` and ``_0924_`` rerouted, three
+       new nets
+
+The new top cells drive the D pins of ``ack_rdata_q[1:0]``, which are clocked
+by ``clk`` under the register port's ``set_max_delay`` of one period, so they
+are timed on ``clk``. The edits are ``flow/scripts/eco1_partition.tcl`` and
+``flow/scripts/eco1_top.tcl``, with their common procedures in
+``flow/scripts/eco1_edits.tcl``. Every edit first checks the cell type and
+pin nets that it expects and stops otherwise, so the patch cannot land on
+another netlist. Each level writes its lists of added cells, removed cells
+and nets to route beside its patched database. Both patched databases pass
+sign-off's ``equiv`` check against the patched copy's synthesis and its
+``rtl`` check against the patched RTL.
+
+Route
+-----
+
+The routed partition of release 1.1 shows 347 faults to the router's own
+check that its GDS does not show, and an incremental detailed route of 16
+nets on it stopped with DRT-1231 (Bohorok-TEX design review, section Findings
+on ECO 1). The ECO therefore routes only its own nets
+(``flow/scripts/eco_route.tcl``). The patched database is written to a DEF,
+and a scratch session is read from it in which every other net's wiring is
+fixed special wiring, which the routers route around and never change. The
+ECO's nets are routed there, checked to reach every pin, and their wiring is
+spliced back into the patched database.
+Outside the routed nets the result's DEF must equal the patched DEF byte for
+byte. The router's check is then run on the area of the new wiring, with a
+2 um margin, before and after the splice, because in the scratch session
+neither the router nor its check applies the corner spacing rules against
+special wiring. A held net named in a new fault gets its own wiring back as an
+ordinary net and is routed again with the ECO's nets in the next round, for
+at most four rounds. The method was tried first on release 1.1's routed
+partition with a trial edit, which rerouted no net outside its edit.
+
+Timing repair and views
+-----------------------
+
+The release's own ECO stage (``flow/scripts/eco.tcl``) then repairs timing on
+the routed ECO database by threshold-voltage swaps to the margins of section
+ECO margins, and the final stage follows. The ECO'd partition gets its GDS,
+LEF, Liberty views of each corner, netlist and SPEF, and the top's ECO is
+timed on those views, with the ECO'd partition's GDS merged into the top's.
+The four copies share the one ECO'd partition.
+
+``make eco1`` builds both levels under ``build/eco1``, laid out as ``build``
+is, and ``make eco1-views`` writes the hand-off views to ``build/eco1/views``
+with the same names as ``make views``. ``make signoff`` runs the ECO after
+the base.
+
+Sign-off of the ECO
+-------------------
+
+Each level's ECO has its own sign-off configuration,
+``sampler_partition_eco1`` and ``bohorok_tex_eco1``, with the same limits as
+its level. Their design files (``eco/sampler_partition.json`` and
+``eco/design.json``) name the patched copy's sources and benches, and list
+``test=denormals`` beside the released runs. The [frozen] table starts from
+release 1.1's final database of the level and keeps the ports, pins, pin
+order, outline, clock tree and placement. The partition's two removed cells
+are listed under ``except`` with their reason. At the top it also keeps the
+layers M8 and M9, which carry only the top's grid. Goals bound the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - ``sampler_partition_eco1``
+     - ``bohorok_tex_eco1``
+   * - ``cells_added``, at most
+     - 1
+     - 3
+   * - ``cells_removed``, at most
+     - 2
+     - 0
+   * - ``cells_moved``, at most
+     - 0
+     - 0
+   * - ``nets_rerouted``, at most
+     - 5
+     - 4
+
+The cell bounds follow from the netlist patch, and sign-off does not count
+fillers. The net bounds count the existing nets that the patch changes, which
+are four and the removed ``_205_`` in the partition and four at the top. The
+trial route rerouted no net outside its edit, so a neighbour that the router
+moves fails the goal.
+
+Checks against release 1.1
+--------------------------
+
+The partition's grid shares M1, M2 and M5 with its signals, so a [frozen]
+layer cannot hold it. ``clock_tree`` compares only the tree's cells, places
+and sinks, so a clock wire that the router moves would not be seen. Two
+scripts of the project's own compare the supply wiring and the clock
+arrivals with release 1.1 at both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - target
+     - check
+   * - ``make eco1-supply-wiring``
+     - ``scripts/check_supply_wiring.tcl`` compares the supply nets' special
+       wiring, via definitions, port pins and instance supply pins of release
+       1.1 and the ECO. An instance supply pin may be missing only on a cell
+       that the ECO lists as removed, fillers included, and new only on a
+       cell that it lists as added or on the ECO's filler.
+   * - ``make eco1-clock-arrivals``
+     - ``scripts/check_clock_arrivals.tcl`` times each netlist with its SPEF
+       at SS in ``func`` and compares the late arrival of ``clk``'s rising
+       edge at every register and macro clock pin (5,674 sinks in the
+       partition, 3,397 at the top). It fails when a sink moves by more than
+       2 ps, or is missing without being listed as removed.
+
+``make eco1-checks-fail-once`` runs both on release 1.1's partition against
+itself, where they pass, and against two cases made from it, where they must
+fail: one M5 strap cut (``tests/cases/cut_strap.tcl``), and one clock buffer
+a size down (``tests/cases/resize_clock_buffer.tcl``), which moves 1,430
+sinks, the largest by 2.82 ps. The clock check has two weaknesses. Only 6 of
+the partition's 82 ``BUFx12`` tree buffers move a sink by more than 2 ps when
+resized one size down, so a smaller change to the tree can pass. Only late
+rising arrivals at SS are compared.
+
 Figures
 =======
 
@@ -1555,6 +1809,20 @@ and that all four partitions send L2 requests. Every run but the latency run
 ends by reading the event counters and comparing them with the counts or
 ranges that the reference model gives. The run is chosen by its plusarg.
 
+From release 1.2 on, every run also checks the memories' clocks. Each memory
+model fails on a clock edge without ``ce_in`` once the core has been out of
+reset for six ``clk`` periods and ``scan_en`` is low, and the run fails at its
+end unless all 25 macros have been clocked. Six periods is the page-table
+memory's reset path (the two synchronizer flops, the synchronizer's output
+register, the spine's reset register for the partition, the partition's port
+register and the translator's copy). The window is the same for every macro,
+although the release of the core reset reaches the gates of the spine's
+memory and of the texel cache's memories after three and five periods, so a
+fault that holds one of those gates open only in the periods between is not
+caught. The bench never
+raises ``scan_en``, so the shift exception is covered only by the unit bench
+``sram_clock``.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -1621,6 +1889,17 @@ ranges that the reference model gives. The run is chosen by its plusarg.
        results stall until the partitions run out of result credits, one bank
        is read by every tap, and pages that differ only in the second-level
        page-table tag or in one page-number bit are looked up in turn.
+   * - ``test=denormals``
+     - Release 1.2 only. The run is part of the patched bench, and only the
+       ECO's design files list it. It reads ``ID``, then stores 12 depths as
+       texels of one resident page: four denormals (0x0000_0001,
+       0x8000_0001, 0x007F_FFFF, 0x807F_FFFF), +0, -0, the smallest normals
+       0x0080_0000 and 0x8080_0000, both infinities and two NaNs
+       (0x7FC0_0000, 0xFFC0_0001). Each of the 80 ordered pairs of reference
+       and texel with a denormal on one side or both is looked up under every
+       compare function, 640 cases, each a single-tap lookup (fx = fy = 0)
+       sent to all four partitions. The expected visibility, 0xFFFF or 0, is
+       written out by value class and must agree with the reference model.
 
 Each unit has a self-checking testbench of its own in tests/units:
 
@@ -1652,9 +1931,13 @@ Each unit has a self-checking testbench of its own in tests/units:
        page-coherent stream at one tap a cycle, and slow fills that fill the
        regroup buffer with waiting taps
    * - ``depth_filter_tb``
-     - the compare against double precision with denormals, slots, the
-       latency from a slot's last texel to its result, and a reset with every
-       slot busy
+     - the compare against double precision, slots, the latency from a slot's
+       last texel to its result, and a reset with every slot busy. Release
+       1.1's model compares denormals by value. Release 1.2's takes them as
+       zero of their sign and adds 640 directed cases, every compare function
+       against the 80 pairs of ``test=denormals``, each a lookup with its
+       whole weight on tap 0 and the opposite border value, so that a tap
+       taken as a border tap shows too.
    * - ``sampler_partition_tb``
      - one partition against a spine model: a lookup that misses both caches,
        the same lookup hitting, a stream of hits at one lookup in four cycles,
@@ -1663,4 +1946,19 @@ Each unit has a self-checking testbench of its own in tests/units:
      - the spine with four partition models: reset and sweep, the register
        map, the second-level page-table cache, traffic with toggling ready
        signals, the intake rate, a flush, a core reset with a register request
-       held across it, and a register-port reset alone
+       held across it, and a register-port reset alone. Release 1.2's checks
+       ``ID`` against the literal 0x4254_5802.
+   * - ``sram_clock_tb``
+     - one SRAM wrapper: the macro's clock edges counted against the cycles
+       with ``ce``, with the reset held or with ``scan_en`` high, the read
+       data after each read, and its hold over idle cycles
+
+The unit benches are run by ``make unit-tests``, and on the patched copy of
+release 1.2 by ``make eco1-unit-tests``. The directed denormal tests must fail
+on release 1.1. ``make eco1-bench-fails-on-1.1``
+(``scripts/eco1_tests_on_release.sh``) runs the patched benches on release
+1.1's RTL and passes only when it sees all 18 expected failures. Among them,
+112 of the 640 depth filter cases fail at each of five seeds, the spine bench
+fails its ``ID`` read, and ``test=denormals`` fails its ``ID`` read and 448
+lookup results. The other runs of the top-level bench draw no denormal depth,
+so they expect the same results in both releases.
