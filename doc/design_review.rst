@@ -328,10 +328,12 @@ specification, section ECO 1).
        gates. Only the ECO's nets are routed, in a scratch session read from
        the DEF with every other net held as fixed special wiring, and the
        method is proven on release 1.1's partition with a trial edit first.
-     - the ECO's route (run record of the trial route and of the ECO), with
+     - runs 039 (trial route) and 040 (the ECO), with
        its count of nets rerouted and the router's check before and after
      - In the layout patch and ``flow/scripts/eco_route.tcl``. The trial
-       route rerouted no net outside its edit.
+       route (run 039) routed 15 nets for 14 listed with no violation and
+       passed sign-off's ``routing`` and ``drc``; a plain incremental route
+       of the same edit stopped with DRT-1231.
    * - R19
      - [frozen] ``layers`` holds every shape on a layer. The partition's
        grid shares M1, M2 and M5 with its signals, so holding the grid by
@@ -353,7 +355,7 @@ specification, section ECO 1).
      - minor
      - The changed registers are ``ack_rdata_q[1:0]``, timed on ``clk``
        under the register port's ``set_max_delay`` of one period.
-     - the top ECO's setup on those endpoints (run record of the ECO)
+     - the top ECO's setup on those endpoints (run 040)
      - In the top's patch, which passes sign-off's ``equiv`` and ``rtl``
    * - R21
      - A bound on nets rerouted taken from the cones fails when the router

@@ -1628,7 +1628,9 @@ neither the router nor its check applies the corner spacing rules against
 special wiring. A held net named in a new fault gets its own wiring back as an
 ordinary net and is routed again with the ECO's nets in the next round, for
 at most four rounds. The method was tried first on release 1.1's routed
-partition with a trial edit, which rerouted no net outside its edit.
+partition with a trial edit of 14 nets (run 039). It routed 15, because one
+held neighbour was named in a short and routed again in the second round, and
+the other 31,705 nets kept their wiring.
 
 Timing repair and views
 -----------------------
@@ -1675,13 +1677,17 @@ layers M8 and M9, which carry only the top's grid. Goals bound the ECO:
      - 0
    * - ``nets_rerouted``, at most
      - 5
-     - 4
+     - 7
 
 The cell bounds follow from the netlist patch, and sign-off does not count
-fillers. The net bounds count the existing nets that the patch changes, which
-are four and the removed ``_205_`` in the partition and four at the top. The
-trial route rerouted no net outside its edit, so a neighbour that the router
-moves fails the goal.
+fillers. The net bounds are the nets whose wiring the patch changes, the nets
+that it routes and the nets that it removes: four routed and the removed
+``_205_`` in the partition, and four existing and three new nets at the top.
+The top's bound was first set at 4, from the existing nets alone, and the
+ECO's first sign-off (run 040) showed that the figure counts new nets too. The
+trial route (run 039) released one held neighbour for 14 listed nets, so the
+router can reroute a net outside the patch. Such a net fails the goal and is
+then seen and explained, rather than allowed for in the bound.
 
 Checks against release 1.1
 --------------------------

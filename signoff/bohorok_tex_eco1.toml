@@ -14,7 +14,8 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9"]
 reason = "ECO 1 adds three cells in filler and removes none"
 
-# bounds of the ECO, from the netlist patch and the trial route
+# bounds of the ECO, from the netlist patch and the trial route. nets_rerouted counts every net
+# whose wiring differs from the start, the patch's three new nets too
 [[goal]]
 figure = "cells_added"
 max = 3
@@ -29,7 +30,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 7
 
 # the ECO'd partition, shared by the four copies
 [[mode]]
