@@ -456,6 +456,17 @@ $(ECO1_TOP)/bohorok_tex.lef: $(ECO1_TOP)/abstract.hash $(ECO1_TOP)/6_final.odb
 eco1-top: $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/bohorok_tex.lef
 eco1: eco1-partition eco1-top
 
+# layout pictures of the ECO'd design, its cells and nets marked, with a close view of the partition's
+.PHONY: eco1-pictures
+eco1-pictures: $(ECO1_PARTITION)/6_final.odb $(ECO1_TOP)/6_final.odb $(ECO1_TOP)/6_final.gds
+	$${PYTHON_EXE:-python3} scripts/gds_picture.py $(ECO1_TOP)/6_final.gds doc/images/bohorok_tex_eco1_layout.png 360
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(ECO1_PARTITION)/6_final.odb PICTURE_PNG=doc/images/sampler_partition_eco1_routed.png \
+	  PICTURE_DETAIL_PNG=doc/images/sampler_partition_eco1_detail.png PICTURE_MARK=$(ECO1_PARTITION)/eco1_added.txt \
+	  PICTURE_MARK_NETS=$(ECO1_PARTITION)/eco1_nets.txt PICTURE_WIDTH=360 PICTURE_WIRES=1 openroad -exit -no_init flow/scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(ECO1_TOP)/6_final.odb PICTURE_PNG=doc/images/bohorok_tex_eco1_routed.png \
+	  PICTURE_DETAIL_PNG=doc/images/bohorok_tex_eco1_detail.png PICTURE_MARK=$(ECO1_TOP)/eco1_added.txt \
+	  PICTURE_MARK_NETS=$(ECO1_TOP)/eco1_nets.txt PICTURE_WIDTH=480 PICTURE_WIRES=1 openroad -exit -no_init flow/scripts/layout_picture.tcl
+
 # hand-off views of the ECO'd design
 eco1-views: eco1-partition eco1-top
 	$(call write_views,$(ECO1),$(ECO1)/views)
