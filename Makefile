@@ -400,8 +400,10 @@ $(ECO1_PARTITION)/final.hash: $(ECO1_PARTITION)/7_3_eco.odb FORCE
 $(ECO1_PARTITION)/6_final.odb: $(ECO1_PARTITION)/final.hash $(ECO1_PARTITION)/7_3_eco.odb
 	$(call eco1_stage,sampler_partition,final,$(ECO1_PARTITION)/7_3_eco.odb)
 
+# the stream's log folder is made here, since in a build without the ECO's synthesis nothing else
+# makes it, and the merge stops on a missing log (run 041)
 $(ECO1_PARTITION)/6_final.gds: $(ECO1_PARTITION)/6_final.odb
-	mkdir -p $(call eco1_orfs_results,sampler_partition)
+	mkdir -p $(call eco1_orfs_results,sampler_partition) $(ECO1)/sampler_partition/orfs/logs/asap7/sampler_partition/base
 	cp $(ECO1_PARTITION)/6_final.def $(call eco1_orfs_results,sampler_partition)/6_final.def
 	$(call eco1_orfs,sampler_partition) do-gds > $(ECO1_PARTITION)/logs/gds.log 2>&1 || { tail -n 30 $(ECO1_PARTITION)/logs/gds.log; exit 1; }
 	cp $(call eco1_orfs_results,sampler_partition)/6_final.gds $@
@@ -440,7 +442,7 @@ $(ECO1_TOP)/6_final.odb: $(ECO1_TOP)/final.hash $(ECO1_TOP)/7_3_eco.odb
 ECO1_TOP_GDS_LEFS := $(foreach vt,R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(abspath $(ECO1_PARTITION))/sampler_partition.lef
 $(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/6_final.odb $(ECO1_PARTITION)/6_final.gds
-	mkdir -p $(call eco1_orfs_results,bohorok_tex)
+	mkdir -p $(call eco1_orfs_results,bohorok_tex) $(ECO1)/bohorok_tex/orfs/logs/asap7/bohorok_tex/base
 	cp $(ECO1_TOP)/6_final.def $(call eco1_orfs_results,bohorok_tex)/6_final.def
 	$(call eco1_orfs,bohorok_tex) 'ADDITIONAL_LEFS=$(ECO1_TOP_GDS_LEFS)' \
 	  'ADDITIONAL_GDS=$(abspath $(ECO1_PARTITION))/6_final.gds' do-gds > $(ECO1_TOP)/logs/gds.log 2>&1 || { tail -n 30 $(ECO1_TOP)/logs/gds.log; exit 1; }
@@ -567,7 +569,9 @@ signoff: views
 	$(MAKE) --no-print-directory fourstate-sim BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory flat-timing BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory check-targets BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory eco1-views eco1-sources eco1-synth BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory eco1-sources BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory eco1-synth BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory eco1-views BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
 	signoff run signoff/sampler_partition_eco1.toml -j $(NUM_CORES) --out $(BUILD)/signoff/sampler_partition_eco1 || status=1; \
 	signoff run signoff/bohorok_tex_eco1.toml -j $(NUM_CORES) --out $(BUILD)/signoff/bohorok_tex_eco1 || status=1; \
 	$(MAKE) --no-print-directory eco1-checks BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
