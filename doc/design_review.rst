@@ -356,21 +356,28 @@ specification, section ECO 1).
      - The changed registers are ``ack_rdata_q[1:0]``, timed on ``clk``
        under the register port's ``set_max_delay`` of one period.
      - the top ECO's setup on those endpoints (run 040)
-     - In the top's patch, which passes sign-off's ``equiv`` and ``rtl``
+     - In the top's patch, which passes sign-off's ``equiv`` and ``rtl``.
+       In run 040 ``ack_rdata_q[0]`` and ``[1]`` keep +321.9 and +357.1 ps
+       of setup on ``clk`` (+367.2 and +397.3 ps in release 1.1) and
+       +30.0 and +37.4 ps of hold at FF.
    * - R21
      - A bound on nets rerouted taken from the cones fails when the router
        moves a neighbour. ``clock_tree`` compares only the tree's cells,
        places and sinks, so a clock wire that the router moves is not
        caught, while hold at FF has only a few ps to spare.
      - minor
-     - The bound comes from the trial route. A script of the project's own
+     - The bound is the patch's own nets, and the trial route (run 039)
+       showed that the router can release a neighbour, which then fails the
+       goal rather than being allowed for. A script of the project's own
        (``make eco1-clock-arrivals``) holds every clock sink's arrival
        within 2 ps of release 1.1.
      - ``make eco1-checks-fail-once``: the script passes on release 1.1's
        partition against itself and fails on it with one clock buffer a
        size down (``tests/cases/resize_clock_buffer.tcl``, 1,430 sinks
        moved, the largest by 2.82 ps)
-     - In the Makefile and the ECO's goals. Only 6 of the partition's 82
+     - In the Makefile and the ECO's goals. On the ECO of run 041's build
+       every sink is within 0.006 ps in the partition and 0.082 ps at the
+       top, and no neighbour was rerouted. Only 6 of the partition's 82
        ``BUFx12`` tree buffers move a sink by more than 2 ps when resized
        one size down, and only late rising arrivals at SS are compared.
    * - R22

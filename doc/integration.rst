@@ -408,7 +408,10 @@ Ports, register addresses, latency and throughput are the same.
 Release 1.2's hand-off views are written by ``make eco1-views`` to
 ``build/eco1/views``, with the same file names and ports as release 1.1's
 views from ``make views``. The figures in the other sections of this document
-are those of release 1.1.
+are those of release 1.1. ECO 1 leaves them as they are on run 041's build:
+setup +8.3 ps in the partition and +8.8 ps at the top, hold at FF +4.3 and
++4.2 ps, flat insertion 540.5 ps and skew 81.1 ps, and the same port needs and
+power.
 
 Estimates
 =========

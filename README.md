@@ -5,45 +5,50 @@ Bohorok-TEX is the virtual shadow-map sampler of one shader core's texture unit.
 translates each tap through a two-level virtual page table with clip-level fallback, reads the
 depth texels from a texel cache and returns a 16-bit visibility. It is built in ASAP7 at 1.125 GHz
 (888.9 ps) as a top level, `bohorok_tex`, holding a spine and four copies of the hardened partition
-`sampler_partition`, with 25 SRAM macros.
+`sampler_partition`, with 25 SRAM macros. Release 1.2 is release 1.1 with ECO 1, which takes
+denormal depths as zero in the depth compare and sets the identifier `ID` to 0x4254_5802.
 
-![the top with its four partitions](doc/images/bohorok_tex_layout.png)
+![the top with its four partitions](doc/images/bohorok_tex_eco1_layout.png)
+![the partition with the ECO's cell marked](doc/images/sampler_partition_eco1_routed.png)
 
-The top of run 033 (232.47 by 353.16 um), drawn from its merged GDS by `make pictures`
-(`scripts/gds_picture.py`, active layer, M3 and M4): the four copies of `sampler_partition` with
-their own layout, the spine between them, and the SRAMs, which have no layout of their own, white.
-The routed partition alone is in `doc/images/sampler_partition_routed.png`. Release 1.1 keeps the
-floorplan, and the picture was not redrawn from run 038.
+Above, the ECO'd top of run 040 (232.47 by 353.16 um), drawn from its merged GDS by
+`make eco1-pictures` (`scripts/gds_picture.py`, active layer, M3 and M4): the four copies of
+`sampler_partition` with their own layout, the spine between them, and the SRAMs, which have no
+layout of their own, white. Below, the ECO'd partition of run 040 with its wires; the label marks
+the ECO's one cell, which a close view shows in `doc/images/sampler_partition_eco1_detail.png`
+with its nets (the top's three cells in `doc/images/bohorok_tex_eco1_detail.png`).
 
 ## Targets and results
 
-**Both levels are signed off at release 1.1.** In release 1.1 each SRAM's clock is gated with its
-`ce`, and so are the partition's fill word and page-table reply registers. `make signoff` ran from
-an empty build folder in a fresh clone (run 038, `runs/038-release-1.1.rst`). It built both levels
-and passed every check at both levels, and every own check, except sign-off's `record`. That check
-compares each figure with `runs/signoff.csv`, which still held release 1.0.1's power, since power
-is what release 1.1 changes. `signoff run --record` then wrote run 038's figures at both levels,
-and `signoff run --release` passed at both levels on that build. The figures below come from
-run 038.
+**Release 1.2 is not yet released: its one clean `make signoff` has not completed.** ECO 1 is
+signed off on run 041's build. That `make signoff` ran from an empty build in a fresh clone at
+bab44f7 and passed release 1.1's part in full, both levels again SIGNOFF PASS with every own
+check and with databases equal to run 038's, and then stopped at the ECO's GDS stream (a missing
+log folder, `runs/041-release-1.2-attempt.rst`). With that fixed (4073f02), the ECO part of the
+recipe ran on the same build and passed at both ECO configurations with every own check. A new
+`make signoff` from an empty build (run 042) was started at 4073f02 and had not ended when these
+records were written, and `signoff run --release` has not been run for release 1.2. Release 1.1
+(598ab49) stays the signed-off release. The figures below are the ECO'd design's, from run 041's
+build; release 1.1's are the same wherever the ECO does not change them.
 
-| target | limit | measured (run 038) | source |
+| target | limit | measured (run 041's build, ECO 1) | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at both levels | `--release` PASS at both levels (29 and 30 checks passed); in `make signoff` every check passed except `record` before the new figures were recorded | `signoff` |
-| power at the workload (TT), partition | at most 24.0 mW (goal) | 19.49 mW (estimate: kit SRAM views) | `signoff` |
-| power at the workload (TT), top with its four copies | at most 105.0 mW (goal) | 86.98 mW (estimate: kit SRAM views) | `signoff` |
-| sustained lookups a cycle (`lookups_per_cycle`) | at least 0.99 | 0.992 | bench `test=workload` in sign-off |
+| sign-off verdict | SIGNOFF PASS at every configuration | on run 041's build: `sampler_partition` and `bohorok_tex` PASS (29 and 30 checks) in `make signoff`; `sampler_partition_eco1` and `bohorok_tex_eco1` PASS (30 and 31 checks, `record` included) with the ECO part run again after the fix; no `--release` run yet | `signoff` |
+| power at the workload (TT), partition | at most 24.0 mW (goal) | 19.49 mW (estimate: kit SRAM views), as release 1.1 | `signoff` |
+| power at the workload (TT), top with its four copies | at most 105.0 mW (goal) | 86.98 mW (estimate: kit SRAM views), as release 1.1 | `signoff` |
+| sustained lookups a cycle (`lookups_per_cycle`) | at least 0.99 | 0.992, as release 1.1 | bench `test=workload` in sign-off |
 | hit latency (`hit_latency_cycles`) | at most 22 cycles | 19 | bench `test=latency` in sign-off |
-| partition setup / hold at SS, FF (sign-off, extracted) | 0 ps | +8.3 ps (bank 1 fill queue to the bank SRAM's data input) / +16.4 ps SS, +4.3 ps FF | `signoff` |
-| top setup / hold (sign-off, partitions by their views) | 0 ps | +8.7 ps (`l2_req_ready` to the enable of the miss arbiter's output clock gate) / +16.5 ps SS, +4.2 ps FF | `signoff` |
+| partition setup / hold at SS, FF (sign-off, extracted) | 0 ps | +8.3 ps / +16.4 ps SS, +4.3 ps FF | `signoff` |
+| top setup / hold (sign-off, partitions by their views) | 0 ps | +8.8 ps (`l2_req_ready` to the enable of the miss arbiter's output clock gate) / +16.5 ps SS, +4.2 ps FF | `signoff` |
 | flat setup / hold across both levels, `func` | 0 ps | +8.3 ps (the partition's own worst path, in `u_part_sw`) / +16.5 ps SS, +4.2 ps FF; out of a copy at least +68.9 ps | `make flat-timing` |
 | flat setup / hold, `shift` | 0 ps | +1,030.3 ps / +16.5 ps SS, +4.2 ps FF | `make flat-timing` |
 | worst slew at SS | at most 320 ps | 303.4 ps partition, 258.4 ps top | `signoff` |
+| clock slew at TT | at most 60 ps | 44.9 ps partition, 33.1 ps top | `signoff` |
 | insertion delay to any flop or SRAM clock pin, flat | at most 595 ps | 540.5 ps | `make flat-timing` |
 | clock skew across both levels, flat | at most 100 ps | 81.1 ps (spine mean 492.9 ps, copies' means 503.4 to 508.8 ps) | `make flat-timing` |
-| partition clock latency (from its pin, SS) | 240 to 300 ps, at most 60 ps apart | 249.3 ps mean at the port registers, within 22.3 ps (sign-off) | `signoff` |
-| partition port budgets | each copy's flat need within its budget | every pin group within; closest `lk_*`/`ptw_rsp_*` of `u_part_ne`, 409.5 ps against 430 ps | `scripts/port_budgets.tcl` |
-| clock slew at TT | at most 60 ps | 44.9 ps partition, 33.1 ps top | `signoff` |
-| static IR drop, both levels added | at most 3% | worst of each level added: partition 0.32% (VDD) + top 0.74% (VSS) = 1.06% | `signoff`, `make check-targets` |
+| partition clock latency (from its pin, SS) | 240 to 300 ps, at most 60 ps apart | 249.3 ps mean at the port registers, within 22.4 ps (sign-off) | `signoff` |
+| partition port budgets | each copy's flat need within its budget | every pin group within; closest `ptw_rsp_data` of `u_part_ne`, 409.5 ps against 430 ps | `make port-budgets` |
+| static IR drop, both levels added | at most 3% | partition 0.32% + top 0.74% = 1.06% | `signoff`, `make check-targets` |
 | partition utilization, 1:2 | 54% (52 to 56%) | 55.5%, 86.78 x 171.45 um | `make check-targets` |
 | channels between partitions | at most 12 um | 8.07 um | `make check-targets` |
 | SLVT share | at most 32% | 22.6% partition, 21.6% top | `make check-targets` |
@@ -52,8 +57,27 @@ run 038.
 | DRC and LVS | no marker outside the stock classes; clean LVS | both levels pass | `signoff` |
 | scan shift through every chain | every chain | 4 partition chains of 1,417 flops (inverted); the top's chains of 26,154 flops in all | `make scan-sim` |
 | no control output unknown after reset (four-state) | none | none at either level | `make fourstate-sim` |
-| hand-off views read back | the top times on the partition's views | as sign-off in both modes: setup +8.7 ps, hold +16.5 ps at SS and +4.2 ps at FF | `make view-readback` |
-| mutants caught (top / partition draw) | 85% of 30, 70% of 20 in control | 29 of 30 / 30 of 30, control 20 of 20 at both; the top's survivor is listed below | `signoff` |
+| hand-off views read back | the top times on the partition's views | as sign-off: setup +8.8 ps, hold +16.5 ps at SS and +4.2 ps at FF | `make view-readback` |
+| mutants caught (top / partition draw) | 85% of 30, 70% of 20 in control | 30 of 30 / 30 of 30, control 20 of 20 at both | `signoff` |
+
+ECO 1 against release 1.1 (run 041's build; bounds from the specification, section ECO 1, set before
+the ECO ran, except the top's net bound, see below):
+
+| ECO figure | partition: bound / measured | top: bound / measured | source |
+|---|---|---|---|
+| cells added | 1 / 1 (an `INVx1`) | 3 / 3 (`NOR2x1`, `OA21x2`, `OR2x2`) | sign-off `frozen`, goals |
+| cells removed | 2 / 2 (the both-zero `NOR3` and its `OR3` complement) | 0 / 0 | sign-off `frozen`, goals |
+| cells moved | 0 / 0 | 0 / 0 | sign-off `frozen`, goals |
+| nets rerouted | 5 / 5 | 7 / 7 | sign-off `frozen`, goals |
+| [frozen] items | ports, pins, pin order, outline, clock tree, placement: unchanged | the same, and layers M8 and M9: unchanged | sign-off `frozen` |
+| supply wiring against 1.1 | identical | identical | `make eco1-supply-wiring` |
+| clock arrival at every sink (SS) | within 2 ps: 5,674 sinks, largest difference 0.006 ps | within 2 ps: 3,397 sinks, largest difference 0.082 ps | `make eco1-clock-arrivals` |
+| route (run 040) | 4 nets, 0 violations, 29 s | 7 nets, 0 violations, 48 s | `flow/scripts/eco_route.tcl` |
+
+The top's bound on nets rerouted was first 4, counting only the existing nets that the patch
+changes. The first sign-off of the ECO (run 040) counted 7, because the figure counts the patch's
+three new nets too, and no net outside the patch changed. The bound is now the patch's route
+list of 7.
 
 Power by group and by cell kind, from sign-off's instance report (`scripts/power_table.py`),
 release 1.0.1 (run 033) against 1.1 (run 038). The SRAM rows rest on the kit's SRAM views, which
@@ -79,7 +103,8 @@ are estimates.
 | repair buffers | 0.16 | 0.16 | 2.39 | 2.37 |
 | other logic | 1.74 | 1.69 | 0.76 | 0.77 |
 
-Of the partition's 15.13 mW saving, 14.42 mW is the SRAM clock pins and 0.61 mW flops and clock
+ECO 1 draws the same power as 1.1 (19.49 and 86.98 mW on run 041's build), since the workload
+draws no denormal and the ECO adds four cells in all. Of the partition's 15.13 mW saving, 14.42 mW is the SRAM clock pins and 0.61 mW flops and clock
 buffers behind the new fill-word and reply gates. Across the 60 units of a GPU that is 63.5 mW a
 unit, about 3.8 W (estimate).
 
@@ -87,7 +112,8 @@ Size, against the plan's estimates of 25,000 cells a partition, 14,000 for the s
 in all (as placed): synthesis gives 25,329 cells a partition and 15,588 for the top; placement
 holds 26,181 standard cells a partition and 18,342 at the top, 123,066 in all; the routed
 databases hold 31,306 a partition and 21,427 at the top, 146,651 in all, of which 4,085 a
-partition and 2,089 at the top are hold cells (run 038, `make check-targets`).
+partition and 2,089 at the top are hold cells (run 038, `make check-targets`). ECO 1 leaves a
+partition at 31,305 routed cells and the top at 21,430 (run 041's build).
 
 SRAM timing rests on typical-only views with a 10% derate, and SRAM power on those views and the
 stated figures, so the timing and power figures are estimates.
@@ -99,6 +125,7 @@ stated figures, so the timing and power figures are estimates.
 | 1.0 | f9eedc6 | run 031's build only | `make signoff` at f72c2ff, whose flow f9eedc6 keeps, passed at both levels on this machine in 1 h 59 min (run 031). A second `make signoff` at f9eedc6, from a fresh clone on another machine of the same kind at the same 6 threads, took 5 h 34 min and failed at the top: setup -3.0 ps at SS on `l2_fill_valid` to `u_fill_return/u_in_gate/u_icg/ENA` (flat timing the same), and a slew of 333.9 ps at `u_result_collector/_3325_/Y` against 320 ps. The partition's figures were equal to run 031's. |
 | 1.0.1 | 171362e | runs 033 and 034, each from an empty build | both `make signoff` runs pass at both levels, with every own check, in 1 h 55 min each side by side (6 threads each) on this machine; `signoff run --release` passes at both levels on run 033's build |
 | 1.1 | 598ab49 (tag `release-1.1`), which records run 038 | run 038, from an empty build | `make signoff` from an empty build in 2 h 10 min at 6 threads: every check at both levels and every own check pass except `record`, which held release 1.0.1's power; `--record` and then `--release` pass at both levels on that build. The run started at 96d412b, and the checkout moved to 5fbada4 during the top's routing, which changes only the scan simulation's cell models and the specification; no flow stage reads either. `make signoff` was not run again at the release commit after the figures were recorded |
+| 1.2 | not yet released | run 041's build (attempt); run 042 not ended | `make signoff NUM_CORES=12` from an empty build at bab44f7 passed release 1.1's part in 1 h 15 min and stopped at the ECO's GDS stream; with the fix (4073f02) the ECO part passed on that build at both ECO configurations with every own check; a clean run and `--release` remain |
 
 Release 1.1 changes the RTL after freeze for power: each SRAM wrapper gates its macro's clock
 (specification, sections Clocks and Memories), and the partition's fill word and page-table
@@ -106,12 +133,28 @@ reply are clocked only with their valid. The flow places each memory's gate by i
 sizes it up, the slow partition view is written with the clock slew that the top delivers, and
 the ECO repairs clock slew too (specification, section Timing closure).
 
+Release 1.2 is release 1.1 with ECO 1, made on release 1.1's routed databases, whose RTL,
+scripts and make rules stay as released (specification, section ECO 1). The ECO's RTL and test
+changes are one patch, `eco/eco1.patch`, which `make` applies to a copy. The layout patch is an
+inverter in place of two gates in the partition's compare and three gates in the top's register
+file, routed with every other net held as fixed wiring (run 039 proved the route on release 1.1's
+partition, where a plain incremental route stopped with DRT-1231).
+
 ## Open items
 
-- The top's mutant 17 survived the locked testbench: bank 0's SRAM clock gate in `u_part_se` with
-  its reset held at 1, so the gate stays open. A macro clocked without `ce` only loses a held
-  output that nothing reads, so no port changes. The unit bench `sram_clock` fails on a gate held
-  open, but the testbench is locked for this release, and the gap is listed in `signoff/pending`.
+- The top bench's memory clock check, which now kills top mutant 17 (release 1.1's survivor), opens
+  its window six clock periods after the core reset for every macro, the page table's reset path;
+  the spine's memory and the texel cache close their gates after 3 and 5, so a gate of theirs that
+  stayed open a little too long would not be seen. The top bench never raises `scan_en`, so the
+  shift exception is covered only by the unit bench `sram_clock`. The check's package is repeated
+  in the four memory models, and the copies must stay equal.
+- The clock arrival check of the ECO compares late rising arrivals at SS only, and its 2 ps bound
+  sees only 6 of the partition's 82 `BUFx12` tree buffers resized one size down.
+- The held-net route does not apply the corner spacing rules against held wiring; the stage reads
+  the result back with the router's check over the new wiring and routes a named neighbour again.
+  Held clock nets are held to the LEF's spacing, not their non-default rule, as sign-off holds them.
+- Each level's mutant draw holds one `fp32_compare` mutant and none on the narrowed line; the
+  directed tests are seen to fail on release 1.1's RTL (`make eco1-bench-fails-on-1.1`).
 - Power steps beyond the SRAMs and the fill and reply registers were weighed on the baseline
   (run 035) and not taken: the clock tree (2.21 mW a partition) is the largest part left after
   the SRAMs' stated power, while hold cells (0.08 mW) and cell leakage (about 0.1 mW) leave
@@ -131,6 +174,11 @@ the ECO repairs clock slew too (specification, section Timing closure).
 - The top's own Liberty views are not read back in a chip-level session. The SPEF is one
   extraction for all corners.
 
+Closed in release 1.2: top mutant 17 of release 1.1, bank 0's SRAM clock gate in `u_part_se`
+held open through its reset, survived the locked testbench. The memory models now fail on a clock
+edge without `ce` outside reset and shift in every top run, which catches it (`test=latency`), and
+its pending row is removed.
+
 Closed in release 1.1: flat setup on paths out of a copy read 5.9 ps below the view-based figure,
 because the slow partition view saw an ideal clock edge. It is now written with the 20 ps of slew
 that the top delivers (specification, section Partition views and flat timing), and in run 038
@@ -145,8 +193,16 @@ command `signoff`, which is the project's sign-off: only its `SIGNOFF PASS` coun
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (`make ci`) | the test command: the unit benches, lock, design, bench, coverage and mutants at both levels, the partition through global placement with its failure checks, `signoff --early` at both levels, and the floorplan check |
-| `make signoff` | both levels from the netlists to GDS and the hand-off views, `signoff run` at each level, then the scan shift and four-state simulations, flat timing and the target checks; it takes hours and runs outside CI |
+| `bash .ci/run` (`make ci`) | the test command: the unit benches, lock, design, bench, coverage and mutants at both levels, the partition through global placement with its failure checks, `signoff --early` at both levels, the floorplan check, and for ECO 1 the patched copy's unit benches, its directed tests failing on release 1.1's RTL, design, bench, coverage and mutants and `--early` at both ECO configurations |
+| `make signoff` | both levels from the netlists to GDS and the hand-off views, `signoff run` at each level, then the scan shift and four-state simulations, flat timing and the target checks; then ECO 1 on those databases, `signoff run` at both ECO configurations and `make eco1-checks`; it takes hours and runs outside CI |
+| `make eco1` | ECO 1 at both levels under `build/eco1`: netlist patch, route of the patched nets alone, timing repair, final database, GDS and views |
+| `make eco1-views` | the ECO'd design's hand-off views in `build/eco1/views` |
+| `make eco1-sources`, `make eco1-unit-tests`, `make eco1-synth` | the patched copy of the sources, its unit benches, its synthesis with the release's settings |
+| `make eco1-bench-fails-on-1.1` | the ECO's directed tests on release 1.1's RTL, which must fail |
+| `make eco1-checks` | supply wiring and clock arrivals against release 1.1, then scan shift, four-state, flat timing, port budgets, view read-back and the target checks of the ECO'd design |
+| `make eco1-checks-fail-once` | the supply wiring and clock arrival checks on release 1.1's partition, against itself and with a strap cut and a clock buffer resized |
+| `make eco1-pictures` | the ECO'd design's layout pictures, its cells marked |
+| `make port-budgets` | each copy's flat need through its partition pins against the port budgets |
 | `make gds-partition`, `make abstract-partition` | partition: synthesis, floorplan, grid, scan swap, placement, clock tree, global and detailed route, final database with SPEF and netlists, GDS, and the LEF with one Liberty view per corner |
 | `make gds-top`, `make abstract-top` | top: the same stages on the partition's views, with the partition's GDS merged in |
 | `make eco-partition`, `make eco-top` | repair of the last violations on the routed database, a stage of its own |
