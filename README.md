@@ -26,8 +26,10 @@ bab44f7 and passed release 1.1's part in full, both levels again SIGNOFF PASS wi
 check and with databases equal to run 038's, and then stopped at the ECO's GDS stream (a missing
 log folder, `runs/041-release-1.2-attempt.rst`). With that fixed (4073f02), the ECO part of the
 recipe ran on the same build and passed at both ECO configurations with every own check. A new
-`make signoff` from an empty build (run 042) was started at 4073f02 and had not ended when these
-records were written, and `signoff run --release` has not been run for release 1.2. Release 1.1
+`make signoff` from an empty build (run 042, at 10 threads) was started at 4073f02: its top came
+out different from runs 038 and 041 from the top's global route on and misses setup by 3.2 ps
+(`runs/042-release-1.2-thread-count.rst`), so the release run must use 6 or 12 threads.
+`signoff run --release` has not been run for release 1.2. Release 1.1
 (598ab49) stays the signed-off release. The figures below are the ECO'd design's, from run 041's
 build; release 1.1's are the same wherever the ECO does not change them.
 
@@ -125,7 +127,7 @@ stated figures, so the timing and power figures are estimates.
 | 1.0 | f9eedc6 | run 031's build only | `make signoff` at f72c2ff, whose flow f9eedc6 keeps, passed at both levels on this machine in 1 h 59 min (run 031). A second `make signoff` at f9eedc6, from a fresh clone on another machine of the same kind at the same 6 threads, took 5 h 34 min and failed at the top: setup -3.0 ps at SS on `l2_fill_valid` to `u_fill_return/u_in_gate/u_icg/ENA` (flat timing the same), and a slew of 333.9 ps at `u_result_collector/_3325_/Y` against 320 ps. The partition's figures were equal to run 031's. |
 | 1.0.1 | 171362e | runs 033 and 034, each from an empty build | both `make signoff` runs pass at both levels, with every own check, in 1 h 55 min each side by side (6 threads each) on this machine; `signoff run --release` passes at both levels on run 033's build |
 | 1.1 | 598ab49 (tag `release-1.1`), which records run 038 | run 038, from an empty build | `make signoff` from an empty build in 2 h 10 min at 6 threads: every check at both levels and every own check pass except `record`, which held release 1.0.1's power; `--record` and then `--release` pass at both levels on that build. The run started at 96d412b, and the checkout moved to 5fbada4 during the top's routing, which changes only the scan simulation's cell models and the specification; no flow stage reads either. `make signoff` was not run again at the release commit after the figures were recorded |
-| 1.2 | not yet released | run 041's build (attempt); run 042 not ended | `make signoff NUM_CORES=12` from an empty build at bab44f7 passed release 1.1's part in 1 h 15 min and stopped at the ECO's GDS stream; with the fix (4073f02) the ECO part passed on that build at both ECO configurations with every own check; a clean run and `--release` remain |
+| 1.2 | not yet released | run 041's build (attempt); run 042 (10 threads) not ended, its top failed slack | `make signoff NUM_CORES=12` from an empty build at bab44f7 passed release 1.1's part in 1 h 15 min and stopped at the ECO's GDS stream; with the fix (4073f02) the ECO part passed on that build at both ECO configurations with every own check; a clean run and `--release` remain |
 
 Release 1.1 changes the RTL after freeze for power: each SRAM wrapper gates its macro's clock
 (specification, sections Clocks and Memories), and the partition's fill word and page-table
@@ -141,6 +143,11 @@ file, routed with every other net held as fixed wiring (run 039 proved the route
 partition, where a plain incremental route stopped with DRT-1231).
 
 ## Open items
+
+- The top's global route stage gives a different database at 10 threads than at 6 and 12, which
+  agree (run 042); that top misses setup by 3.2 ps at SS, and its ECO stage read +0.5 ps where the
+  final stage reads -3.2 ps. Neither is traced. `make signoff` is run at 6 threads (the default)
+  or 12.
 
 - The top bench's memory clock check, which now kills top mutant 17 (release 1.1's survivor), opens
   its window six clock periods after the core reset for every macro, the page table's reset path;
