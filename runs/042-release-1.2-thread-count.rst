@@ -2,7 +2,7 @@ Run 042: make signoff at 10 threads, the top's global route differs
 ==================================================================
 
 ``make signoff NUM_CORES=10`` was started at 01:01 in a fresh clone at 4073f02 from an empty
-build. It had not ended when the session's records were written, and it will not be completed.
+build. It was stopped during the ECO part, once its top had failed.
 Up to the top's sign-off it gave::
 
     SIGNOFF PASS sampler_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -40,4 +40,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 039,2026-12-24,sampler_partition,ECO trial route on run 038's partition (no flow run),,,,,0,,,2891e29 to 06a05b3,held-net route of a trial edit: 14 nets listed and 15 routed in two rounds with 0 violations (265 s 4.8 GB); sign-off routing and drc pass; a plain incremental detailed route stopped with DRT-1231
 040,2026-12-24,both,ECO 1 on run 038's databases,8.8,0,4.2,0,0,3332.9,21430,2891e29 to bab44f7,partition SIGNOFF PASS; top failed goals on nets rerouted (7 against a bound of 4 that left out the new nets; bound now 7); every own check passes; power 19.49 / 86.98 mW; flat +8.3 ps skew 81.1 ps
 041,2026-12-24,both,make signoff (release 1.2 attempt),8.8,0,4.2,0,0,3332.9,21430,bab44f7 then 4073f02 for the ECO part,release 1.1 part PASS at both levels with every own check and databases equal to run 038; stopped at the ECO's GDS stream (missing log folder); the ECO part again after the fix: both ECO configurations PASS and every own check
-042,2026-12-25,both,make signoff at 10 threads (not ended),-3.2,-3.2,3.6,0,0,,,4073f02,partition PASS and equal to run 038; top differs from runs 038 and 041 from its global route on (grt -12.3 ps against -5.7 ps) and fails slack at SS by 3.2 ps; ECO stage read +0.5 ps where the final stage reads -3.2 ps
+042,2026-12-25,both,make signoff at 10 threads (stopped),-3.2,-3.2,3.6,0,0,,,4073f02,partition PASS and equal to run 038; top differs from runs 038 and 041 from its global route on (grt -12.3 ps against -5.7 ps) and fails slack at SS by 3.2 ps; ECO stage read +0.5 ps where the final stage reads -3.2 ps

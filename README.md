@@ -127,7 +127,7 @@ stated figures, so the timing and power figures are estimates.
 | 1.0 | f9eedc6 | run 031's build only | `make signoff` at f72c2ff, whose flow f9eedc6 keeps, passed at both levels on this machine in 1 h 59 min (run 031). A second `make signoff` at f9eedc6, from a fresh clone on another machine of the same kind at the same 6 threads, took 5 h 34 min and failed at the top: setup -3.0 ps at SS on `l2_fill_valid` to `u_fill_return/u_in_gate/u_icg/ENA` (flat timing the same), and a slew of 333.9 ps at `u_result_collector/_3325_/Y` against 320 ps. The partition's figures were equal to run 031's. |
 | 1.0.1 | 171362e | runs 033 and 034, each from an empty build | both `make signoff` runs pass at both levels, with every own check, in 1 h 55 min each side by side (6 threads each) on this machine; `signoff run --release` passes at both levels on run 033's build |
 | 1.1 | 598ab49 (tag `release-1.1`), which records run 038 | run 038, from an empty build | `make signoff` from an empty build in 2 h 10 min at 6 threads: every check at both levels and every own check pass except `record`, which held release 1.0.1's power; `--record` and then `--release` pass at both levels on that build. The run started at 96d412b, and the checkout moved to 5fbada4 during the top's routing, which changes only the scan simulation's cell models and the specification; no flow stage reads either. `make signoff` was not run again at the release commit after the figures were recorded |
-| 1.2 | not yet released | run 041's build (attempt); run 042 (10 threads) not ended, its top failed slack | `make signoff NUM_CORES=12` from an empty build at bab44f7 passed release 1.1's part in 1 h 15 min and stopped at the ECO's GDS stream; with the fix (4073f02) the ECO part passed on that build at both ECO configurations with every own check; a clean run and `--release` remain |
+| 1.2 | not yet released | run 041's build (attempt); run 042 (10 threads) stopped, its top failed slack | `make signoff NUM_CORES=12` from an empty build at bab44f7 passed release 1.1's part in 1 h 15 min and stopped at the ECO's GDS stream; with the fix (4073f02) the ECO part passed on that build at both ECO configurations with every own check; a clean run and `--release` remain |
 
 Release 1.1 changes the RTL after freeze for power: each SRAM wrapper gates its macro's clock
 (specification, sections Clocks and Memories), and the partition's fill word and page-table
