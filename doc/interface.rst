@@ -167,9 +167,11 @@ the pin to the gate's enable is the block's worst input path (see the
 integration notes for its slack).
 From at most four ``reg_clk`` edges after ``reg_rst_n`` falls until it is
 released, ``reg_ack`` is 0 and no register request is taken. ``scan_out`` is
-driven by the last flop of its chain after stitching. While the core is in
-reset or in its post-reset sweep, ``shd_req_ready``, ``shd_res_valid``,
-``l2_req_valid`` and ``l2_fill_credit`` are 0.
+driven by the last flop of its chain after stitching. From the fourth ``clk``
+edge after ``rst_n`` falls until the post-reset sweep ends, ``shd_req_ready``,
+``shd_res_valid``, ``l2_req_valid`` and ``l2_fill_credit`` are 0. Until that
+edge the ports work as usual, and a lookup whose result has not been delivered
+by that edge, including one taken after ``rst_n`` fell, returns no result.
 
 Valid/ready
 ===========
@@ -179,7 +181,8 @@ which valid and ready are both high. When the unit sends (``shd_res_*``,
 ``l2_req_*``), valid stays high and data stays stable from the cycle valid
 rises until the transfer. The unit's ready does not depend on valid in the
 same cycle. The unit does not require the shader core to hold
-``shd_req_valid`` until the transfer.
+``shd_req_valid`` or ``shd_req_data`` until the transfer, and takes the
+lookup on the pins in the cycle of the transfer.
 
 Lookups may be sent back to back, one a cycle. Results leave in any order
 and are told apart by the pixel tag. Two lookups with the same pixel tag
@@ -279,11 +282,12 @@ is set. The acknowledge toggle returns through a two-flop synchronizer in
 ``reg_clk`` with the read data held stable. Counting the input register, the two synchronizers,
 the access and the output register, ``reg_ack`` rises at most five
 ``reg_clk`` cycles after ``reg_req`` (50 ns) and falls at most five after
-``reg_req`` falls, when the core is out of reset and its sweep and
-``reg_rst_n`` has been released for at least four ``reg_clk`` cycles. A
-request raised earlier than that also waits for the register-side reset
-synchronizer and its release of the core-ready flag, and was acknowledged
-after six cycles in the testbench's ``resets`` run.
+``reg_req`` falls, when ``reg_req`` rises at least one ``reg_clk`` cycle
+after the post-reset sweep has ended and ``reg_rst_n`` has been released for
+at least four ``reg_clk`` cycles. A request raised earlier than that also
+waits for the synchronizer of the core-ready flag or for the register-side
+reset synchronizer, and was acknowledged after six cycles in the testbench's
+``resets`` run.
 A request that meets a core reset or the post-reset sweep waits without an
 acknowledge until both end. An access that the core side performed before the
 reset took effect there (seven ``clk`` periods after ``rst_n`` falls) is
@@ -384,7 +388,8 @@ not listed read 0 and ignore writes.
      - RW0
      - 31:0
      - 0
-     - first-level page-table misses
+     - first-level page-table misses sent to the spine, one per
+       ``ptw_req_valid``
    * - 0x016
      - ``EVT_L2PT_MISSES``
      - RW0
@@ -411,12 +416,14 @@ on any write, whatever the data.
 Configuration and flush
 -----------------------
 
-A configuration write takes effect when the ``clk`` side performs it, which
-is before ``reg_ack`` rises. It applies to every lookup accepted after its
-acknowledge. Lookups accepted while the write is in progress, and lookups in
-flight, may see the old or the new value, so software changes ``CONTROL``,
-``TEX_BASE``, ``PT_BASE_LO`` or ``PT_BASE_HI`` and then flushes. A change of
-the page table in memory also needs a flush.
+A configuration write takes effect when the ``clk`` side performs it, which is
+before ``reg_ack`` rises. It applies to every lookup accepted after its
+acknowledge, except that texel lines and translations cached before the write
+serve them until a flush. Lookups accepted while the write is in progress, and
+lookups in flight, may see the old or the new value, in the tap arithmetic,
+each translation step and each texel read on its own. Software therefore
+changes ``CONTROL``, ``TEX_BASE``, ``PT_BASE_LO`` or ``PT_BASE_HI`` and then
+flushes. A change of the page table in memory also needs a flush.
 
 A write of 1 to ``FLUSH`` sets it. ``shd_req_ready`` is 0 from the cycle
 after the ``clk`` side performs the write, and the write is acknowledged
@@ -471,9 +478,10 @@ Requests that meet
    * - a counter write and an event of that counter in the same cycle
      - The counter is cleared, and the event is not counted.
    * - a configuration write with lookups in flight
-     - Lookups accepted after the acknowledge use the new value. Lookups
-       accepted while the write is in progress, and lookups in flight, may
-       use either value.
+     - Lookups accepted after the acknowledge use the new value, except that
+       texel lines and translations cached before the write serve them until
+       a flush. Lookups accepted while the write is in progress, and lookups
+       in flight, may use either value, in each step on its own.
    * - a ``FLUSH`` write while a flush is pending
      - It joins the pending flush, and no second sweep follows.
    * - a configuration write while a flush is pending
@@ -718,7 +726,9 @@ a partition's rate of one lookup in four cycles, and it takes 5. A sector
 fetch that misses in the second-level cache is answered one cycle after the
 second of its two row writes.
 
-The page-table reply and fill beats are always accepted, because a partition
+No minimum time separates ``ptw_req_valid`` from its reply, or
+``miss_valid`` from the fill beats of its line. The page-table reply and fill
+beats are always accepted, because a partition
 has only one page-table miss outstanding and its miss registers own the
 space for their lines.
 

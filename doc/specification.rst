@@ -241,9 +241,10 @@ second-level page-table cache and the page table in memory. The two recent
 translations hold VPN, resident bit and PPN. They hold not-resident results
 too, so a repeated fallback skips its SRAM reads. A first-level hit and a
 page-table reply are both entered. An entry with the same VPN is updated in
-place, otherwise the older entry is replaced. When a reply and a first-level
-hit arrive in the same cycle, the reply is entered. The sweep clears both
-entries.
+place and keeps its age, otherwise the entry entered first is replaced. A hit
+in the recent translations does not change the order. When a reply and a
+first-level hit arrive in the same cycle, the reply is entered. The sweep
+clears both entries.
 
 A first-level miss blocks the partition's translator until the spine replies.
 While the miss is outstanding no tap is issued to the first-level cache. The
@@ -613,8 +614,9 @@ A tap that misses is handled in this order:
 
 In every case the tap goes back to the regroup buffer with the miss register
 number and becomes eligible when that register's fill completes. A tap that
-waited without a register then misses again and takes its turn. The texel
-cache never stalls on a miss.
+waited without a register then misses again and competes with the other
+missing taps for a free register, and which of them takes it is free. The
+texel cache never stalls on a miss.
 
 The victim is the LRU way if it is neither owned by a busy miss register nor
 fresh, otherwise the other way under the same condition. A way is fresh from
@@ -730,9 +732,11 @@ results are those of the reference model.
    * - a configuration write with lookups in flight
      - The value takes effect when the ``clk`` side performs the write, which
        is before ``reg_ack`` rises. It applies to every lookup accepted after
-       the acknowledge. A lookup accepted while the write is in progress, or
-       in flight, may see either value, so software changes ``CONTROL``,
-       ``TEX_BASE`` or ``PT_BASE`` and then flushes.
+       the acknowledge, except that texel lines and translations cached
+       before the write serve them until a flush. A lookup accepted while the
+       write is in progress, or in flight, may see either value, in each
+       step on its own, so software changes ``CONTROL``, ``TEX_BASE`` or
+       ``PT_BASE`` and then flushes.
    * - a ``FLUSH`` write while a flush is pending
      - It merges with the pending flush. No second sweep follows.
    * - a spine-partition credit return and a new transfer in the same cycle
@@ -770,8 +774,9 @@ Clocks
 ======
 
 ``clk`` runs at 888.9 ps in ``func`` and 10 ns in ``shift``. It is shared with
-the memory fabric. ``reg_clk`` runs at 10 ns in both modes and is
-asynchronous to ``clk``. Setup is met at SS, 0.63 V and 100 C with 5% OCV
+the memory fabric. ``reg_clk`` runs at 10 ns in both modes and is asynchronous
+to ``clk``. ``reg_clk`` may stop between register accesses, while ``reg_req``
+and ``reg_ack`` are low. Setup is met at SS, 0.63 V and 100 C with 5% OCV
 derates, and hold at SS and FF. Uncertainty is 27 ps for setup and 8 ps for
 hold.
 
@@ -887,10 +892,12 @@ Core reset alone
 
 A core reset returns every ``clk`` flop to its reset value. Configuration
 takes its reset values, the counters read 0, every buffer, slot and miss
-register is empty, a pending flush is dropped, and lookups accepted before
-the reset return no result. The fabric must be reset with the core. While the
-core is in reset or in its post-reset sweep, ``shd_req_ready``,
-``shd_res_valid``, ``l2_req_valid`` and ``l2_fill_credit`` are 0. The
+register is empty and a pending flush is dropped. The fabric must be reset
+with the core. From the fourth ``clk`` edge after ``rst_n`` falls until the
+post-reset sweep ends, ``shd_req_ready``, ``shd_res_valid``, ``l2_req_valid``
+and ``l2_fill_credit`` are 0. Until that edge the ports work as usual, and a
+lookup whose result has not been delivered by that edge, including one taken
+after ``rst_n`` fell, returns no result. The
 ``reg_clk`` domain keeps running, and a register request that meets the core
 reset is held as stated under Hazards.
 
@@ -1737,10 +1744,12 @@ Figures
      - target
      - measured
    * - ``lookups_per_cycle``
-     - ``test=workload``, sustained and page coherent, with a stream whose
-       pages fall back one level and with line misses
+     - ``test=workload``, 12,500 lookups offered one a cycle, sustained and
+       page coherent, with a stream whose pages fall back one level. They
+       make 66 line misses, and the fabric offers the beats of each fill
+       from 30 to 46 cycles after its request.
      - at least 0.99
-     - 0.992 on the RTL of e90397e
+     - 0.992 on the RTL of 5463373
    * - ``hit_latency_cycles``
      - ``test=latency``, single lookups into an idle unit, hits in both
        caches on resident pages
