@@ -16,7 +16,7 @@ fi
 build=${BUILD:-build}/units
 cores=${NUM_CORES:-4}
 rtl=${RTL_DIR:-rtl}
-benches=${UNIT_BENCHES:-tap_expander page_translator depth_filter regroup_buffer texel_cache texel_path sampler_partition spine sram_clock}
+benches=${UNIT_BENCHES:-tap_expander page_translator depth_filter regroup_buffer texel_cache texel_path sampler_partition spine sram_clock register_crossing}
 run_limit=${UNIT_TIMEOUT:-120}
 mkdir -p "$build"
 
@@ -44,6 +44,7 @@ sources() {
       "$rtl/register_file.sv $rtl/reset_sync.sv $rtl/sync_2ff.sv $rtl/l2_miss_arbiter.sv $rtl/l2_pagetable_cache.sv" \
       "$rtl/sram_256x128.sv tb/models/fakeram_256x128.v" ;;
     sram_clock) echo "$common $rtl/sram_256x64.sv tb/models/fakeram_256x64.v" ;;
+    register_crossing) echo "$common $rtl/register_port.sv $rtl/register_file.sv $rtl/reset_sync.sv $rtl/sync_2ff.sv" ;;
     *) return 1 ;;
   esac
 }

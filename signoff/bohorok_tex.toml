@@ -55,7 +55,7 @@ reason = "asynchronous reset pins, each synchronized in its own domain"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.req_toggle", "u_register_port.running", "u_register_file.ack_toggle", "u_register_file.core_ready"]
-reason = "request and acknowledge toggles and the two domains' ready flags cross through two-flop synchronizers"
+reason = "request and acknowledge toggles and the two domains' ready flags cross through two-flop synchronizers. A register-port reset drops the running flag first, clears the request toggle a reg_clk period later and raises the flag only with the toggle at 0, so the core side never sees the toggle move without a request whatever the skew between the two paths."
 
 [[crossing]]
 scheme = "qualified"
