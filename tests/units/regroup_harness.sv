@@ -194,35 +194,60 @@ module regroup_harness #(
     end
   end
 
+  // issues chosen by page past an eligible entry on another page before that entry's oldest is forced
+  localparam int PASS_LIMIT = 16;
+
   // order the policy gives for taps that are all present and eligible
   function automatic void expected_order(input int pages[$], input int first_page, output int order[$]);
     int last;
+    int passes;
+    bit forced;
     bit used[$];
     last = first_page;
+    passes = 0;
+    forced = 1'b0;
     order.delete();
     for (int i = 0; i < pages.size(); i++) begin
       used.push_back(1'b0);
     end
     for (int n = 0; n < pages.size(); n++) begin
+      int match;
+      int other;
       int pick;
-      pick = -1;
+      match = -1;
+      other = -1;
       for (int i = 0; i < pages.size(); i++) begin
-        if (!used[i] && (pages[i] == last) && (pick < 0)) begin
-          pick = i;
+        if (!used[i] && (pages[i] == last) && (match < 0)) begin
+          match = i;
+        end
+        if (!used[i] && (pages[i] != last) && (other < 0)) begin
+          other = i;
         end
       end
-      if (pick < 0) begin
-        for (int i = 0; i < pages.size(); i++) begin
-          if (!used[i] && (pick < 0)) begin
-            pick = i;
-          end
+      if ((match >= 0) && !forced) begin
+        pick = match;
+        if (other >= 0) begin
+          passes++;
+          forced = (passes == PASS_LIMIT);
         end
+      end else begin
+        pick = other;
+        passes = 0;
+        forced = 1'b0;
       end
       used[pick] = 1'b1;
       last = pages[pick];
       order.push_back(pick);
     end
   endfunction
+
+  // a count of passes stands only while an eligible entry off the last page is there to be served
+  always @(posedge clk) begin
+    if (rst_n && ((dut.pass_count != '0) || dut.age_limit) && !dut.any_other) begin
+      fail($sformatf("pass count %0d and age limit %0d with no eligible entry off the last page", dut.pass_count,
+                     dut.age_limit));
+    end
+  end
 
   task automatic wait_empty(input string phase);
     int limit;
@@ -335,6 +360,42 @@ module regroup_harness #(
       end
       if (cycle - start > 64 + 12) begin
         fail($sformatf("stream of 64 taps took %0d cycles", cycle - start));
+      end
+    end
+
+    // age limit: a tap on another page, stored behind the issue and skid registers, goes after exactly
+    // PASS_LIMIT issues from a same-page stream that arrives at one tap a cycle
+    begin
+      int stream;
+      int position;
+      int other;
+      longint start;
+      ready_percent = 0;
+      stream = 4 * DEPTH + 2 * PASS_LIMIT;
+      repeat (4) @(posedge clk);
+      issue_order.delete();
+      for (int i = 0; i < stream + 3; i++) begin
+        source.push_back(make_tap(serial, (i == 2) ? 5 : 12, 1'b0));
+        serial++;
+      end
+      other = serial - stream - 1;
+      repeat (DEPTH + 8) @(posedge clk);
+      start = cycle;
+      ready_percent = 100;
+      wait_empty("age limit");
+      position = -1;
+      foreach (issue_order[i]) begin
+        if (issue_order[i] == other) begin
+          position = i;
+        end
+      end
+      $display("depth %0d: tap on another page issued at position %0d", DEPTH, position);
+      if (position != 2 + PASS_LIMIT) begin
+        fail($sformatf("tap on another page issued at position %0d of %0d, expected %0d", position,
+                       issue_order.size(), 2 + PASS_LIMIT));
+      end
+      if (cycle - start > stream + 3 + 12) begin
+        fail($sformatf("stream of %0d taps around the age limit took %0d cycles", stream + 3, cycle - start));
       end
     end
 
