@@ -71,7 +71,9 @@
       "+test=resets",
       "+test=credits",
       "+test=slots",
-      "+test=caches"
+      "+test=caches",
+      "+test=paced_results",
+      "+test=lone_misses,sector_misses"
     ]
   },
   "spec": "doc/specification.rst",

@@ -186,7 +186,12 @@ lookup on the pins in the cycle of the transfer.
 
 Lookups may be sent back to back, one a cycle. Results leave in any order
 and are told apart by the pixel tag. Two lookups with the same pixel tag
-both return a result, in either order.
+both return a result, in either order. Every accepted lookup returns its
+result within a bound set by the unit's buffers and the rates of the result
+port and the fabric. While ``shd_res_ready`` is high in at least one cycle in
+four, ``l2_req_ready`` is high in at least one cycle in 20, and the fabric
+returns every sector and line within 20 cycles of its request, a result
+leaves within 4,000 cycles of the transfer of its lookup.
 
 L2 request
 ==========
@@ -507,7 +512,8 @@ Requests that meet
      - A partition whose lookup in the second-level cache comes after the
        first sector is written hits. Otherwise each sends its own request
        with its own id, and the sector is fetched twice. Sector requests go
-       out lowest-numbered partition first.
+       out in rotating order among the partitions with one waiting, from
+       the partition after the one sent last.
    * - beats of several requests at once
      - Beats of different ids interleave freely, and the beats of one line
        come in any order.

@@ -82,7 +82,11 @@ A lookup is 128 bits.
      - FP32
 
 The result is 32 bits: pixel tag in bits 31:16 and visibility in bits 15:0.
-Results leave in any order, and the pixel tag identifies them.
+Results leave in any order, and the pixel tag identifies them. Every
+accepted lookup returns its result within a bound, because no choice in the
+unit passes over a waiting tap, result or request more than a fixed number of
+times (sections Units, Texel cache operation and Hazards). The bound that the
+testbench holds is given with the interface's valid/ready rules.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +341,7 @@ this order of choice:
 
 1. the oldest eligible stored tap on the last page, where a border tap
    matches any page;
-2. the oldest eligible stored tap;
+2. the oldest eligible stored tap not on the last page;
 3. the arriving tap, when no stored tap is eligible, so that a tap that
    arrives at an empty buffer is issued in the cycle it arrives.
 
@@ -353,9 +357,22 @@ stored taps, its issue and skid registers and the taps sent to the texel
 cache in the last three cycles that are not border taps number fewer than
 ``REGROUP_DEPTH``, so a tap that comes back always has an entry.
 
+The first rule has an age limit. The buffer counts the taps issued by it while
+an eligible stored tap is not on the last page, and after 16 of them the next
+issue is made by the second rule. Every issue by the second rule clears the
+count. A page-coherent stream therefore still issues one tap a cycle, and an
+eligible stored tap sees a tap at least as old as itself issued in every 18
+issue cycles (cycles with the skid register empty). It is issued within
+18 x ``REGROUP_DEPTH`` = 270 issue cycles, plus 18 for each tap that comes
+back from the texel cache in that time, since such a tap is stored as older.
+
 Each partition takes one tap per cycle on a page-coherent stream. A lookup has
 four taps, so four partitions sustain one lookup per cycle. The depth
-filter's eight slots bound the lookups in flight in one partition.
+filter's eight slots bound the lookups in flight in one partition. Finished
+results leave the depth filter in rotating order, from the slot after the one
+that left last, so a finished result waits for at most seven other results. A
+lookup's fourth tap goes straight to the result port only when no finished
+result waits.
 
 Pipeline and latency
 ====================
@@ -626,8 +643,8 @@ nothing is waited for and the LRU way is taken even if it is fresh. The LRU
 bit is updated by every hit and by every fill completion, which makes the
 filled way the most recent.
 
-Line misses leave one a cycle, from the lowest-numbered register not yet
-sent, while the texel cache holds a line-miss credit (``MISS_DEPTH``).
+Line misses leave one a cycle, in rotating order among the registers not
+yet sent, from the register after the one sent last, while the texel cache holds a line-miss credit (``MISS_DEPTH``).
 
 Each bank has a fill queue of four words. A word of a fill beat is written
 into its bank in the cycle it arrives unless a tap reads that bank in that
@@ -723,7 +740,9 @@ results are those of the reference model.
        own, and misses are not merged across partitions. A lookup made after
        the first sector's rows are written hits. One made before sends its own
        request, so the sector is fetched twice and ``EVT_L2PT_MISSES`` counts
-       two. Sector requests go out lowest-numbered partition first. Both
+       two. Sector requests go out in rotating order among the
+       partitions with one waiting, from the partition after the one sent
+       last, so a sector request waits for at most three others. Both
        fetches write the same data, so their order is free.
    * - a flush with lookups in flight
      - Every lookup accepted up to the cycle of the ``FLUSH`` write returns
@@ -751,8 +770,12 @@ results are those of the reference model.
        write's effect is then cleared by the reset.
    * - a register request meets a ``reg_rst_n`` reset
      - The core keeps running. The request gets no acknowledge, and it is
-       performed once or not at all, which of the two is free. A request
-       still asserted when the reset ends is performed as a new request.
+       performed once or not at all, which of the two is free, whatever the
+       skew between the crossing paths. The reset lowers the running flag
+       first, clears the request toggle one ``reg_clk`` period later and
+       raises the flag again only with the toggle at 0, so the ``clk`` side
+       never sees the toggle move without a request. A request still
+       asserted when the reset ends is performed as a new request.
    * - credits across a core reset
      - The fabric is reset with the core, so no fill beat or L2 request is in
        flight across the reset. Every credit counter returns to its reset
@@ -960,11 +983,13 @@ three ``reg_clk`` periods, so that a reset timed in the ``reg_clk`` domain is
 long enough. The testbench applies exactly 34.
 
 The register-port reset needs 3 ``reg_clk`` periods while ``clk`` runs. The
-synchronized reset clears the register port's running flag, the ``clk`` side
-sees it fall through its synchronizer and clears its acknowledge toggle within
-three ``clk`` periods (2.7 ns, less than one ``reg_clk`` period), and the
-cleared toggle crosses back through the ``reg_clk`` synchronizer, which has
-no reset, in two more ``reg_clk`` periods. The ``reg_clk`` side then leaves
+synchronized reset clears the register port's running flag at its first edge
+and the request toggle at its second. The ``clk`` side sees the flag fall
+through its synchronizer and clears its acknowledge toggle within three
+``clk`` periods (2.7 ns, less than one ``reg_clk`` period), and the cleared
+toggle crosses back through the ``reg_clk`` synchronizer, which has no reset,
+in two more ``reg_clk`` periods. Until both toggles read 0 the port takes no
+request. The ``reg_clk`` side then leaves
 reset with both toggles at 0, and an access in its first cycle is served
 normally. The specified minimum register-port reset is 7 ``reg_clk`` periods
 (70 ns), which the testbench applies.
@@ -1838,6 +1863,13 @@ caught. The bench never
 raises ``scan_en``, so the shift exception is covered only by the unit bench
 ``sram_clock``.
 
+Every run holds each lookup's wait, from the transfer of the lookup to the
+transfer of its result, to a bound of its own and fails on the first lookup
+over it. Each bound is a few times the longest wait that the run's traffic
+needs: 1,000 cycles for ``workload``, ``latency``, ``paced_results`` and the
+lone misses, 4,000 for the sector misses, and up to 15,000 for ``misses`` and
+``caches``, whose fills are held back.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -1896,6 +1928,21 @@ raises ``scan_en``, so the shift exception is covered only by the unit bench
        partition is busy (checked), then a core reset with the fabric
        released 5 cycles early. A second round resets in mid-traffic with the
        fabric released 60 cycles late. Traffic after each reset is checked.
+   * - ``test=paced_results``
+     - 64 lookups warm the eight lines of one page's first line row, then
+       6,000 lookups that hit those lines are offered every cycle with
+       ``shd_res_ready`` high one cycle in two, and 3,000 more with it high
+       in 25% of cycles at random. No L2 request may be made. Every lookup
+       must return within 1,000 cycles.
+   * - ``test=lone_misses,sector_misses``
+     - First 30,000 lookups offered every cycle that hit four warm lines of
+       one page, except lookup 500 of every 1,000, which is on a page never
+       looked up before. Each must return within 1,000 cycles. Then, after a
+       flush, 30,000 cycles of lookups each on a page-table sector that no
+       partition has fetched, with ``l2_req_ready`` high one cycle in 20 and
+       sectors and lines returned 5 to 20 cycles after their requests. Each
+       must return within 4,000 cycles, and the sector requests by partition
+       are printed.
    * - ``test=caches``
      - Every set filled in both ways, hit and refilled, twice with a flush
        between, where each phase must make exactly the line requests that the
