@@ -258,13 +258,15 @@ views: $(PARTITION)/6_final.gds $(PARTITION)/sampler_partition.lef $(TOP)/6_fina
 # the hand-off views read back in fresh sta sessions, the top on the partition's Liberty views,
 # at SS and FF in both modes
 .PHONY: view-readback
+READBACK_OUT ?= $(BUILD)/readback
 view-readback:
 	@status=0; \
 	for corner in slow fast; do for mode in func shift; do \
-	  mkdir -p $(BUILD)/readback; \
+	  mkdir -p $(READBACK_OUT); \
 	  env VIEWS=$(VIEWS) VIEW_CORNER=$$corner SIGNOFF_MODE=$$mode sta -no_init -no_splash -exit -threads $(NUM_CORES) \
-	    scripts/view_readback.tcl > $(BUILD)/readback/$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep '^readback' $(BUILD)/readback/$${mode}_$$corner.log || status=1; \
+	    scripts/view_readback.tcl > $(READBACK_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep '^readback' $(READBACK_OUT)/$${mode}_$$corner.log; \
+	  grep -q '^readback: PASS' $(READBACK_OUT)/$${mode}_$$corner.log || status=1; \
 	done; done; exit $$status
 
 # checks
@@ -360,205 +362,55 @@ scan-sim:
 fourstate-sim:
 	BUILD=$(BUILD) PARTITION_SYNTH_NETLIST=$(PARTITION_SYNTH_NETLIST) TOP_SYNTH_NETLIST=$(TOP_SYNTH_NETLIST) scripts/fourstate.sh
 
-# ECO 1
-# the ECO starts from each level's final database of release 1.1 and writes its own under
-# build/eco1, laid out as build is, so that the views and own checks find it as they find the base
-include eco/eco1.mk
-
-ECO1_PARTITION := $(ECO1)/sampler_partition
-ECO1_TOP := $(ECO1)/bohorok_tex
-eco1_stage = mkdir -p $(ECO1)/$(1)/logs $(ECO1)/$(1)/reports && \
-	env DESIGN=$(1) STAGE_IN=$(3) STAGE_OUT=$@ BUILD_DIR=$(ECO1)/$(1) $(4) \
-	openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/$(2).tcl \
-	> $(ECO1)/$(1)/logs/$(2)$(5).log 2>&1 || { tail -n 30 $(ECO1)/$(1)/logs/$(2)$(5).log; exit 1; }
-eco1_orfs_results = $(ECO1)/$(1)/orfs/results/asap7/$(1)/base
-eco1_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(ECO1))/$(1)/orfs \
-	'DONT_USE_CELLS=$(DONT_USE)' NUM_CORES=$(NUM_CORES) SKIP_REPORT_METRICS=1
-ECO1_EDITS := flow/scripts/eco1_edits.tcl $(STAGE_COMMON)
-ECO1_ROUTE := flow/scripts/eco_route.tcl
-.PHONY: eco1 eco1-partition eco1-top eco1-views eco1-checks
-
-# partition: netlist patch, route of the patched nets alone, timing repair by swaps, final
-$(ECO1_PARTITION)/patch.hash: $(PARTITION)/6_final.odb FORCE
-	$(call stamp,$(PARTITION)/6_final.odb flow/scripts/eco1_partition.tcl $(ECO1_EDITS))
-$(ECO1_PARTITION)/7_1_patch.odb: $(ECO1_PARTITION)/patch.hash $(PARTITION)/6_final.odb
-	$(call eco1_stage,sampler_partition,eco1_partition,$(PARTITION)/6_final.odb)
-
-$(ECO1_PARTITION)/route.hash: $(ECO1_PARTITION)/7_1_patch.odb FORCE
-	$(call stamp,$(ECO1_PARTITION)/7_1_patch.odb $(ECO1_ROUTE) $(STAGE_COMMON))
-$(ECO1_PARTITION)/7_2_route.odb: $(ECO1_PARTITION)/route.hash $(ECO1_PARTITION)/7_1_patch.odb
-	$(call eco1_stage,sampler_partition,eco_route,$(ECO1_PARTITION)/7_1_patch.odb,ECO_NETS=$(ECO1_PARTITION)/eco1_nets.txt)
-
-$(ECO1_PARTITION)/eco.hash: $(ECO1_PARTITION)/7_2_route.odb FORCE
-	$(call stamp,$(ECO1_PARTITION)/7_2_route.odb flow/scripts/eco.tcl flow/scripts/corners.tcl flow/sampler_partition.sdc)
-$(ECO1_PARTITION)/7_3_eco.odb: $(ECO1_PARTITION)/eco.hash $(ECO1_PARTITION)/7_2_route.odb
-	$(call eco1_stage,sampler_partition,eco,$(ECO1_PARTITION)/7_2_route.odb)
-
-$(ECO1_PARTITION)/final.hash: $(ECO1_PARTITION)/7_3_eco.odb FORCE
-	$(call stamp,$(ECO1_PARTITION)/7_3_eco.odb flow/scripts/final.tcl flow/scripts/corners.tcl flow/sampler_partition.sdc)
-$(ECO1_PARTITION)/6_final.odb: $(ECO1_PARTITION)/final.hash $(ECO1_PARTITION)/7_3_eco.odb
-	$(call eco1_stage,sampler_partition,final,$(ECO1_PARTITION)/7_3_eco.odb)
-
-# the stream's log folder is made here, since in a build without the ECO's synthesis nothing else
-# makes it, and the merge stops on a missing log (run 041)
-$(ECO1_PARTITION)/6_final.gds: $(ECO1_PARTITION)/6_final.odb
-	mkdir -p $(call eco1_orfs_results,sampler_partition) $(ECO1)/sampler_partition/orfs/logs/asap7/sampler_partition/base
-	cp $(ECO1_PARTITION)/6_final.def $(call eco1_orfs_results,sampler_partition)/6_final.def
-	$(call eco1_orfs,sampler_partition) do-gds > $(ECO1_PARTITION)/logs/gds.log 2>&1 || { tail -n 30 $(ECO1_PARTITION)/logs/gds.log; exit 1; }
-	cp $(call eco1_orfs_results,sampler_partition)/6_final.gds $@
-
-$(ECO1_PARTITION)/abstract.hash: $(ECO1_PARTITION)/6_final.odb FORCE
-	$(call stamp,$(ECO1_PARTITION)/6_final.odb $(ECO1_PARTITION)/6_final.spef flow/scripts/abstract.tcl flow/sampler_partition.sdc $(STAGE_COMMON))
-$(ECO1_PARTITION)/sampler_partition.lef: $(ECO1_PARTITION)/abstract.hash $(ECO1_PARTITION)/6_final.odb
-	$(call eco1_stage,sampler_partition,abstract,$(ECO1_PARTITION)/6_final.odb,VIEW_CORNER=slow TIMING_VIEW=1,_slow)
-	$(call eco1_stage,sampler_partition,abstract,$(ECO1_PARTITION)/6_final.odb,VIEW_CORNER=fast TIMING_VIEW=1,_fast)
-	$(call eco1_stage,sampler_partition,abstract,$(ECO1_PARTITION)/6_final.odb,VIEW_CORNER=typical TIMING_VIEW=1,_typical)
-
-eco1-partition: $(ECO1_PARTITION)/6_final.gds $(ECO1_PARTITION)/sampler_partition.lef
-
-# top: the same steps on the ECO'd partition's views
-$(ECO1_TOP)/patch.hash: $(TOP)/6_final.odb FORCE
-	$(call stamp,$(TOP)/6_final.odb flow/scripts/eco1_top.tcl $(ECO1_EDITS))
-# the session reads the partition's timing view, so the ECO'd partition's views come first
-$(ECO1_TOP)/7_1_patch.odb: $(ECO1_TOP)/patch.hash $(TOP)/6_final.odb | $(ECO1_PARTITION)/sampler_partition.lef
-	$(call eco1_stage,bohorok_tex,eco1_top,$(TOP)/6_final.odb)
-
-$(ECO1_TOP)/route.hash: $(ECO1_TOP)/7_1_patch.odb $(ECO1_PARTITION)/sampler_partition.lef FORCE
-	$(call stamp,$(ECO1_TOP)/7_1_patch.odb $(ECO1_PARTITION)/sampler_partition.lef $(ECO1_ROUTE) $(STAGE_COMMON))
-$(ECO1_TOP)/7_2_route.odb: $(ECO1_TOP)/route.hash $(ECO1_TOP)/7_1_patch.odb
-	$(call eco1_stage,bohorok_tex,eco_route,$(ECO1_TOP)/7_1_patch.odb,ECO_NETS=$(ECO1_TOP)/eco1_nets.txt)
-
-$(ECO1_TOP)/eco.hash: $(ECO1_TOP)/7_2_route.odb FORCE
-	$(call stamp,$(ECO1_TOP)/7_2_route.odb $(ECO1_PARTITION)/sampler_partition_slow.lib $(ECO1_PARTITION)/sampler_partition_fast.lib flow/scripts/eco.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
-$(ECO1_TOP)/7_3_eco.odb: $(ECO1_TOP)/eco.hash $(ECO1_TOP)/7_2_route.odb
-	$(call eco1_stage,bohorok_tex,eco,$(ECO1_TOP)/7_2_route.odb)
-
-$(ECO1_TOP)/final.hash: $(ECO1_TOP)/7_3_eco.odb FORCE
-	$(call stamp,$(ECO1_TOP)/7_3_eco.odb flow/scripts/final_top.tcl flow/scripts/final.tcl flow/scripts/corners.tcl flow/bohorok_tex.sdc)
-$(ECO1_TOP)/6_final.odb: $(ECO1_TOP)/final.hash $(ECO1_TOP)/7_3_eco.odb
-	$(call eco1_stage,bohorok_tex,final_top,$(ECO1_TOP)/7_3_eco.odb)
-
-ECO1_TOP_GDS_LEFS := $(foreach vt,R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(abspath $(ECO1_PARTITION))/sampler_partition.lef
-$(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/6_final.odb $(ECO1_PARTITION)/6_final.gds
-	mkdir -p $(call eco1_orfs_results,bohorok_tex) $(ECO1)/bohorok_tex/orfs/logs/asap7/bohorok_tex/base
-	cp $(ECO1_TOP)/6_final.def $(call eco1_orfs_results,bohorok_tex)/6_final.def
-	$(call eco1_orfs,bohorok_tex) 'ADDITIONAL_LEFS=$(ECO1_TOP_GDS_LEFS)' \
-	  'ADDITIONAL_GDS=$(abspath $(ECO1_PARTITION))/6_final.gds' do-gds > $(ECO1_TOP)/logs/gds.log 2>&1 || { tail -n 30 $(ECO1_TOP)/logs/gds.log; exit 1; }
-	cp $(call eco1_orfs_results,bohorok_tex)/6_final.gds $@
-
-$(ECO1_TOP)/abstract.hash: $(ECO1_TOP)/6_final.odb FORCE
-	$(call stamp,$(ECO1_TOP)/6_final.odb $(ECO1_TOP)/6_final.spef flow/scripts/abstract.tcl flow/bohorok_tex.sdc $(STAGE_COMMON))
-$(ECO1_TOP)/bohorok_tex.lef: $(ECO1_TOP)/abstract.hash $(ECO1_TOP)/6_final.odb
-	$(call eco1_stage,bohorok_tex,abstract,$(ECO1_TOP)/6_final.odb,VIEW_CORNER=slow TIMING_VIEW=1,_slow)
-	$(call eco1_stage,bohorok_tex,abstract,$(ECO1_TOP)/6_final.odb,VIEW_CORNER=fast TIMING_VIEW=1,_fast)
-	$(call eco1_stage,bohorok_tex,abstract,$(ECO1_TOP)/6_final.odb,VIEW_CORNER=typical TIMING_VIEW=1,_typical)
-
-eco1-top: $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/bohorok_tex.lef
-eco1: eco1-partition eco1-top
-
-# layout pictures of the ECO'd design, its cells and nets marked, with a close view of the partition's
-.PHONY: eco1-pictures
-eco1-pictures: $(ECO1_PARTITION)/6_final.odb $(ECO1_TOP)/6_final.odb $(ECO1_TOP)/6_final.gds
-	$${PYTHON_EXE:-python3} scripts/gds_picture.py $(ECO1_TOP)/6_final.gds doc/images/bohorok_tex_eco1_layout.png 360
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(ECO1_PARTITION)/6_final.odb PICTURE_PNG=doc/images/sampler_partition_eco1_routed.png \
-	  PICTURE_DETAIL_PNG=doc/images/sampler_partition_eco1_detail.png PICTURE_MARK=$(ECO1_PARTITION)/eco1_added.txt \
-	  PICTURE_MARK_NETS=$(ECO1_PARTITION)/eco1_nets.txt PICTURE_WIDTH=360 PICTURE_WIRES=1 openroad -exit -no_init flow/scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(ECO1_TOP)/6_final.odb PICTURE_PNG=doc/images/bohorok_tex_eco1_routed.png \
-	  PICTURE_DETAIL_PNG=doc/images/bohorok_tex_eco1_detail.png PICTURE_MARK=$(ECO1_TOP)/eco1_added.txt \
-	  PICTURE_MARK_NETS=$(ECO1_TOP)/eco1_nets.txt PICTURE_WIDTH=480 PICTURE_WIRES=1 openroad -exit -no_init flow/scripts/layout_picture.tcl
-
-# hand-off views of the ECO'd design
-eco1-views: eco1-partition eco1-top
-	$(call write_views,$(ECO1),$(ECO1)/views)
-
-# ECO 1 against release 1.1: supply wiring and the clock arrival at every sink, at each level
-# the ECO's lists of added and removed cells are written beside its patched database
-ECO1_CHECKS := $(ECO1)/checks
-CLOCK_BOUND ?= 2.0
-CLOCK_THREADS ?= $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
-eco1_list = $$(cat $(foreach file,$(2),$(1)/$(file)) 2>/dev/null)
-.PHONY: eco1-supply-wiring eco1-clock-arrivals eco1-checks-fail-once
-
-eco1-supply-wiring:
-	@status=0; \
-	for level in sampler_partition bohorok_tex; do \
-	  mkdir -p $(ECO1_CHECKS)/$$level; \
-	  env SUPPLY_START_DB=$(BUILD)/$$level/6_final.odb SUPPLY_END_DB=$(ECO1)/$$level/6_final.odb \
-	    SUPPLY_REMOVED="$(call eco1_list,$(ECO1)/$$level,eco1_removed.txt eco1_removed_fill.txt)" \
-	    SUPPLY_ADDED="$(call eco1_list,$(ECO1)/$$level,eco1_added.txt) ECO1_FILLER_*" \
-	    openroad -exit -no_init -threads $(NUM_CORES) scripts/check_supply_wiring.tcl \
-	    > $(ECO1_CHECKS)/$$level/supply_wiring.log 2>&1 || status=1; \
-	  grep '^supply_wiring' $(ECO1_CHECKS)/$$level/supply_wiring.log || status=1; \
-	done; exit $$status
-
-eco1-clock-arrivals:
-	@status=0; \
-	for level in sampler_partition bohorok_tex; do \
-	  env CLOCK_LEVEL=$$level CLOCK_BOUND=$(CLOCK_BOUND) CLOCK_THREADS=$(CLOCK_THREADS) CLOCK_REPORTS=$(ECO1_CHECKS)/$$level/clock_arrivals \
-	    CLOCK_START_NETLIST=$(BUILD)/$$level/6_final.v CLOCK_START_SPEF=$(BUILD)/$$level/6_final.spef \
-	    CLOCK_START_PARTITION_LIB=$(PARTITION)/sampler_partition_slow.lib \
-	    CLOCK_END_NETLIST=$(ECO1)/$$level/6_final.v CLOCK_END_SPEF=$(ECO1)/$$level/6_final.spef \
-	    CLOCK_END_PARTITION_LIB=$(ECO1_PARTITION)/sampler_partition_slow.lib \
-	    CLOCK_REMOVED="$(call eco1_list,$(ECO1)/$$level,eco1_removed.txt)" \
-	    sta -no_init -no_splash -exit scripts/check_clock_arrivals.tcl || status=1; \
-	done; exit $$status
-
-# both checks pass on release 1.1's partition against itself, and fail on it with one strap cut
-# and with one clock buffer a size down
-CASES := $(ECO1_CHECKS)/cases
-eco1-checks-fail-once: $(PARTITION)/6_final.odb
-	mkdir -p $(CASES)
-	env SUPPLY_START_DB=$(PARTITION)/6_final.odb SUPPLY_END_DB=$(PARTITION)/6_final.odb \
-	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_supply_wiring.tcl > $(CASES)/supply_same.log 2>&1
-	grep '^supply_wiring: pass' $(CASES)/supply_same.log
-	env CUT_STRAP_DB=$(PARTITION)/6_final.odb CUT_STRAP_OUT=$(CASES)/cut_strap.odb \
-	  openroad -exit -no_init -threads $(NUM_CORES) tests/cases/cut_strap.tcl > $(CASES)/cut_strap.log 2>&1
-	! env SUPPLY_START_DB=$(PARTITION)/6_final.odb SUPPLY_END_DB=$(CASES)/cut_strap.odb \
-	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_supply_wiring.tcl > $(CASES)/supply_cut.log 2>&1
-	grep -E '^supply_wiring: (wiring only|FAIL, [0-9]+ differences, [1-9][0-9]* of them in wiring)' $(CASES)/supply_cut.log
-	env CLOCK_LEVEL=sampler_partition CLOCK_THREADS=$(CLOCK_THREADS) CLOCK_REPORTS=$(CASES)/clock_same \
-	  CLOCK_START_NETLIST=$(PARTITION)/6_final.v CLOCK_START_SPEF=$(PARTITION)/6_final.spef \
-	  CLOCK_END_NETLIST=$(PARTITION)/6_final.v CLOCK_END_SPEF=$(PARTITION)/6_final.spef \
-	  sta -no_init -no_splash -exit scripts/check_clock_arrivals.tcl > $(CASES)/clock_same.log 2>&1
-	grep '^clock_arrivals sampler_partition: pass' $(CASES)/clock_same.log
-	env RESIZE_DB=$(PARTITION)/6_final.odb RESIZE_OUT=$(CASES)/resize_clock_buffer \
-	  openroad -exit -no_init -threads $(NUM_CORES) tests/cases/resize_clock_buffer.tcl > $(CASES)/resize_clock_buffer.log 2>&1
-	! env CLOCK_LEVEL=sampler_partition CLOCK_THREADS=$(CLOCK_THREADS) CLOCK_REPORTS=$(CASES)/clock_resized \
-	  CLOCK_START_NETLIST=$(PARTITION)/6_final.v CLOCK_START_SPEF=$(PARTITION)/6_final.spef \
-	  CLOCK_END_NETLIST=$(CASES)/resize_clock_buffer/6_final.v CLOCK_END_SPEF=$(CASES)/resize_clock_buffer/6_final.spef \
-	  sta -no_init -no_splash -exit scripts/check_clock_arrivals.tcl > $(CASES)/clock_resized.log 2>&1
-	grep -E '^clock_arrivals sampler_partition: FAIL, [1-9][0-9]* of [0-9]+ sinks moved' $(CASES)/clock_resized.log
-
 # each copy's flat need through its partition pins against the port budgets, at SS in func
 .PHONY: port-budgets
+PORT_BUDGETS_SDC ?= flow/sampler_partition.sdc
 port-budgets:
 	mkdir -p $(FLAT_REPORTS)/budgets
-	env FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	env BUDGET_SDC=$(PORT_BUDGETS_SDC) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_PARTITION_SPEF=$(subst %,slow,$(FLAT_PARTITION_SPEF)) FLAT_TOP_SPEF=$(subst %,slow,$(FLAT_TOP_SPEF)) \
 	  FLAT_REPORTS=$(FLAT_REPORTS)/budgets \
 	  sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/port_budgets.tcl > $(FLAT_REPORTS)/budgets/port_budgets.log 2>&1; \
-	  status=$$?; grep -E '^(port_budgets|miss)' $(FLAT_REPORTS)/budgets/port_budgets.log; exit $$status
+	  status=$$?; grep -E '^(port_budgets|need|closest|miss)' $(FLAT_REPORTS)/budgets/port_budgets.log; \
+	  grep -q '^port_budgets: PASS' $(FLAT_REPORTS)/budgets/port_budgets.log || status=1; exit $$status
 
-# the own checks of the ECO'd design: against release 1.1, then those of the base on build/eco1
-eco1-checks:
-	@status=0; \
-	$(MAKE) --no-print-directory eco1-supply-wiring NUM_CORES=$(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory eco1-clock-arrivals NUM_CORES=$(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory scan-sim BUILD=$(ECO1) NUM_CORES=$(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory fourstate-sim BUILD=$(ECO1) || status=1; \
-	$(MAKE) --no-print-directory flat-timing BUILD=$(ECO1) NUM_CORES=$(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory port-budgets BUILD=$(ECO1) NUM_CORES=$(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory view-readback BUILD=$(ECO1) NUM_CORES=$(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory check-targets BUILD=$(ECO1) NUM_CORES=$(NUM_CORES) \
-	  TARGETS_PARTITION_REPORT=$(BUILD)/signoff/sampler_partition_eco1/report.json \
-	  TARGETS_TOP_REPORT=$(BUILD)/signoff/bohorok_tex_eco1/report.json \
-	  TARGETS_PARTITION_PLACED_DB=$(PARTITION)/3_place.odb TARGETS_TOP_PLACED_DB=$(TOP)/3_place.odb || status=1; \
-	exit $$status
+# the partition's clock latency budget, late at SS in func on its routed netlist and SPEF
+.PHONY: clock-budget
+CLOCK_BUDGET_NETLIST ?= $(PARTITION)/6_final.v
+CLOCK_BUDGET_SPEF ?= $(PARTITION)/6_final.spef
+CLOCK_BUDGET_REPORTS ?= $(BUILD)/clock_budget
+clock-budget:
+	mkdir -p $(CLOCK_BUDGET_REPORTS)
+	env CLOCK_BUDGET_NETLIST=$(CLOCK_BUDGET_NETLIST) CLOCK_BUDGET_SPEF=$(CLOCK_BUDGET_SPEF) CLOCK_BUDGET_REPORTS=$(CLOCK_BUDGET_REPORTS) \
+	  sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/clock_budget.tcl > $(CLOCK_BUDGET_REPORTS)/clock_budget.log 2>&1; \
+	  status=$$?; grep '^clock_budget' $(CLOCK_BUDGET_REPORTS)/clock_budget.log; \
+	  grep -q '^clock_budget: PASS' $(CLOCK_BUDGET_REPORTS)/clock_budget.log || status=1; exit $$status
 
-# every level from the netlists to GDS, the sign-off command at each level, then the own checks,
-# and then the same for ECO 1 on the base's final databases
+# the port budgets, the view read-back and the clock latency budget, each on a bad input on which
+# it must fail with its own message
+.PHONY: checks-fail-once
+FAIL_ONCE_OUT ?= $(BUILD)/checks_fail_once
+checks-fail-once:
+	mkdir -p $(FAIL_ONCE_OUT)/budgets $(FAIL_ONCE_OUT)/readback $(FAIL_ONCE_OUT)/clock_budget
+	! env BUDGET_SDC=/dev/null FLAT_REPORTS=$(FAIL_ONCE_OUT)/budgets \
+	  sta -no_init -no_splash -exit scripts/port_budgets.tcl > $(FAIL_ONCE_OUT)/budgets/no_budgets.log 2>&1
+	grep '^port_budgets: FAIL, /dev/null sets no func budgets' $(FAIL_ONCE_OUT)/budgets/no_budgets.log
+	tclsh tests/cases/lower_port_budget.tcl flow/sampler_partition.sdc $(FAIL_ONCE_OUT)/budgets/lowered.sdc north_in 300
+	! env BUDGET_SDC=$(FAIL_ONCE_OUT)/budgets/lowered.sdc FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_PARTITION_SPEF=$(subst %,slow,$(FLAT_PARTITION_SPEF)) FLAT_TOP_SPEF=$(subst %,slow,$(FLAT_TOP_SPEF)) \
+	  FLAT_REPORTS=$(FAIL_ONCE_OUT)/budgets \
+	  sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/port_budgets.tcl > $(FAIL_ONCE_OUT)/budgets/lowered.log 2>&1
+	grep '^miss: north_in of u_part_' $(FAIL_ONCE_OUT)/budgets/lowered.log
+	grep -E '^port_budgets: FAIL, [1-9][0-9]* of [0-9]+ needs exceed' $(FAIL_ONCE_OUT)/budgets/lowered.log
+	! env VIEWS=$(VIEWS) VIEW_CORNER=slow SIGNOFF_MODE=func VIEW_EXTRA_SDC=tests/cases/readback_uncertainty.sdc \
+	  sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/view_readback.tcl > $(FAIL_ONCE_OUT)/readback/uncertainty.log 2>&1
+	grep '^readback: FAIL, func at slow, negative slack: setup -[0-9.]* ps .*, hold -[0-9.]* ps' $(FAIL_ONCE_OUT)/readback/uncertainty.log
+	! env CLOCK_BUDGET_MAX=200 CLOCK_BUDGET_NETLIST=$(CLOCK_BUDGET_NETLIST) CLOCK_BUDGET_SPEF=$(CLOCK_BUDGET_SPEF) \
+	  CLOCK_BUDGET_REPORTS=$(FAIL_ONCE_OUT)/clock_budget \
+	  sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/clock_budget.tcl > $(FAIL_ONCE_OUT)/clock_budget/late.log 2>&1
+	grep -E '^clock_budget: FAIL, [1-9][0-9]* sinks after 200 ps' $(FAIL_ONCE_OUT)/clock_budget/late.log
+
+# every level from the netlists to GDS, the sign-off command at each level, then the own checks
 # every step runs after a failure, and the target fails if any step failed
 .PHONY: signoff
 signoff: views
@@ -568,11 +420,8 @@ signoff: views
 	$(MAKE) --no-print-directory scan-sim BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory fourstate-sim BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory flat-timing BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory port-budgets BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory clock-budget BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory view-readback BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory check-targets BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory eco1-sources BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory eco1-synth BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory eco1-views BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
-	signoff run signoff/sampler_partition_eco1.toml -j $(NUM_CORES) --out $(BUILD)/signoff/sampler_partition_eco1 || status=1; \
-	signoff run signoff/bohorok_tex_eco1.toml -j $(NUM_CORES) --out $(BUILD)/signoff/bohorok_tex_eco1 || status=1; \
-	$(MAKE) --no-print-directory eco1-checks BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || status=1; \
 	exit $$status

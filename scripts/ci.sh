@@ -41,14 +41,6 @@ step flow make --no-print-directory ci-flow BUILD="$build" NUM_CORES="$cores"
 step partition-early signoff run signoff/sampler_partition.toml --early "$build/sampler_partition/3_place.odb" -j "$cores" --out "$out/early_partition"
 step top-early bash -c "make --no-print-directory synth-top BUILD='$build' NUM_CORES=$cores && signoff run signoff/bohorok_tex.toml --early '$build/bohorok_tex/1_synth.v' -j $cores --out '$out/early_top'"
 
-# ECO 1: the patched copy's unit benches, its directed tests failing on 1.1's RTL, and design,
-# bench, coverage and mutants of both ECO configurations
-step eco1-units make --no-print-directory eco1-sources eco1-unit-tests BUILD="$build" NUM_CORES="$cores"
-step eco1-fails-on-1.1 make --no-print-directory eco1-bench-fails-on-1.1 BUILD="$build" NUM_CORES="$cores"
-step eco1-partition-bench signoff run signoff/sampler_partition_eco1.toml --only lock,design,bench,coverage,mutants -j "$cores" --out "$out/signoff_partition_eco1"
-step eco1-top-bench signoff run signoff/bohorok_tex_eco1.toml --only lock,design,bench,coverage,mutants -j "$cores" --out "$out/signoff_top_eco1"
-step eco1-early bash -c "make --no-print-directory eco1-synth BUILD='$build' NUM_CORES=$cores && signoff run signoff/sampler_partition_eco1.toml --early '$build/eco1/sampler_partition/1_synth.v' -j $cores --out '$out/early_partition_eco1' && signoff run signoff/bohorok_tex_eco1.toml --early '$build/eco1/bohorok_tex/1_synth.v' -j $cores --out '$out/early_top_eco1'"
-
 # floorplan and scan targets of the placed partition
 step floorplan env CHECK_DB="$build/sampler_partition/3_place.odb" openroad -exit -no_init -threads "$cores" scripts/check_floorplan.tcl
 

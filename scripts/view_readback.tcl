@@ -2,8 +2,9 @@
 # a fresh sta session reads the kit's Liberty at one corner, the top's memory, the partition's
 # Liberty view of that corner, the top's netlist and SPEF and the SDC view of one mode, all from
 # the views folder (make views), and times the top with the partitions as timing models.
-# VIEWS: the views folder; VIEW_CORNER: slow, fast or typical; SIGNOFF_MODE: func or shift.
-# any missing view, unlinked design or unread figure fails the session.
+# VIEWS: the views folder; VIEW_CORNER: slow, fast or typical; SIGNOFF_MODE: func or shift;
+# VIEW_EXTRA_SDC: constraints read after the view's, if given.
+# any missing view, unlinked design, unread figure or negative slack fails the session.
 set views $::env(VIEWS)
 set corner $::env(VIEW_CORNER)
 set mode $::env(SIGNOFF_MODE)
@@ -59,6 +60,19 @@ if {$mode eq "shift"} {
 }
 puts "readback: [get_full_name [lindex [get_cells -filter "ref_name == sampler_partition"] 0]] and three more copies as timing models, mode $mode, corner $corner"
 
+# extra constraints after the view's own
+set extra [expr {[info exists ::env(VIEW_EXTRA_SDC)] ? $::env(VIEW_EXTRA_SDC) : ""}]
+if {$extra ne ""} {
+  if {![file readable $extra]} {
+    puts "readback: FAIL, missing $extra"
+    exit 1
+  }
+  read_sdc $extra
+  puts "readback: $extra read after the view's constraints"
+}
+
+set misses {}
+set figures {}
 foreach side {max min} word {setup hold} {
   set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
   if {![llength $paths]} {
@@ -68,8 +82,23 @@ foreach side {max min} word {setup hold} {
   set path [lindex $paths 0]
   # slacks are in the Liberty's unit, ps
   set slack [get_property $path slack]
-  puts [format "readback: %s worst %.1f ps, %s to %s" $word $slack \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    puts "readback: FAIL, the worst $word slack is not a figure: $slack"
+    exit 1
+  }
+  set startpoint [get_full_name [get_property $path startpoint]]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  puts [format "readback: %s worst %.1f ps, %s to %s" $word $slack $startpoint $endpoint]
+  lappend figures [format "%s %+.1f ps" $word $slack]
+  if {$slack < 0} {
+    lappend misses [format "%s %.1f ps from %s to %s" $word $slack $startpoint $endpoint]
+  }
 }
 report_checks -path_delay max -sort_by_slack -group_path_count 1 -digits 1
 report_checks -path_delay min -sort_by_slack -group_path_count 1 -digits 1
+
+if {[llength $misses]} {
+  puts "readback: FAIL, $mode at $corner, negative slack: [join $misses {, }]"
+  exit 1
+}
+puts "readback: PASS, $mode at $corner, [join $figures {, }]"
