@@ -742,7 +742,9 @@ results are those of the reference model.
        request, so the sector is fetched twice and ``EVT_L2PT_MISSES`` counts
        two. Sector requests go out in rotating order among the
        partitions with one waiting, from the partition after the one sent
-       last, so a sector request waits for at most three others. Both
+       last, so a sector request waits for at most three others. The
+       chosen request waits in a register of its own until the miss arbiter
+       takes it, and the next is chosen as it leaves. Both
        fetches write the same data, so their order is free.
    * - a flush with lookups in flight
      - Every lookup accepted up to the cycle of the ``FLUSH`` write returns
@@ -1263,9 +1265,8 @@ has half its period (5 ns).
 A spine register at the foot reaches a north partition's ``lk_*`` pins, up to
 about 350 um away, in about 410 ps on buffered M7, within one cycle.
 
-The partition's port budgets are derived from the routed top with both levels
-linked flat and each copy's extracted parasitics, by
-``scripts/port_budgets.tcl`` (run 021, on the routed top of run 019). Each
+The partition's port budgets were derived from the routed top of run 019 with
+both levels linked flat and each copy's extracted parasitics (run 021). Each
 partition pin is timed at the leaf pin just inside it. An input's need is its
 latest arrival after the clock of the spine register that launches it, and an
 output's is the time from the pin to the spine register that captures it, less
@@ -1328,9 +1329,11 @@ plus 20 ps, rounded up to 10 ps). In ``shift`` every partition port has 6 ns.
      - 533.3 ps
      - not measured
 
-Each copy's need in run 038 is measured by ``scripts/port_budgets.tcl`` on
-the routed design of run 038, linked flat at SS in ``func``, and every need
-lies within its budget. The closest are the north copies' ``lk_*`` and
+``make port-budgets`` (``scripts/port_budgets.tcl``) measures each copy's
+need in every pin group in the same way, on the routed design linked flat at
+SS in ``func``. It reads the budgets from the partition's constraints and
+fails on any need over its budget, naming the pin group, the copy and both
+figures. In run 038 every need lies within its budget. The closest are the north copies' ``lk_*`` and
 ``ptw_rsp_*`` inputs (409.5 ps against 430 ps), whose spine registers stand
 at the foot, about 180 um from those pins. In run 028 the north copies'
 ``fill_*`` inputs had needed 390.5 and 392.5 ps against the 380 ps budget of
