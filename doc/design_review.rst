@@ -6,7 +6,8 @@ The architecture plan was reviewed against the statement of work before
 design work started, by working concrete cases through it and recomputing
 its budgets. Every finding below was shown with a failing case, and the plan
 was fixed before the RTL was written. The plan's section on ECO 1 was later
-reviewed in the same way, and its findings have a table of their own.
+reviewed in the same way, and its findings have a table of their own, as
+have those on the order rules of the repaired RTL.
 Testbench runs are named by their plusargs, Murphi models by their section of
 the document Protocol models, and flow runs by their number in the run table.
 Every testbench run named in the first two tables passes in the sign-off of
@@ -195,8 +196,8 @@ Findings on the plan
        edges against the cycles with ``ce``, with the reset held or with
        ``scan_en`` high, and checks the read data after each read and its
        hold over idle cycles. It fails with the gate held open and with the
-       reset left out of the gate. From release 1.2 on, the top-level
-       bench's memory clock check allows for both exceptions.
+       reset left out of the gate. The top-level bench's memory clock check,
+       added after release 1.1, allows for both exceptions.
    * - R17
      - The six SRAMs' 26.49 mW did not add up from the parts the plan named
        (18.2 mW on clock pins and 7.4 mW stated give 25.6 mW).
@@ -393,14 +394,105 @@ specification, section ECO 1).
        fail at each of five seeds, the spine bench fails its ``ID`` read,
        and ``test=denormals`` fails its ``ID`` read and 448 lookup results.
 
+Findings on the order rules
+===========================
+
+The finished-result order of the depth filter, the regroup buffer's age
+limit, the rotating line-miss and sector-request orders and the register
+port's reset order were reviewed in the same way, on the statement of work,
+the plan and the changed rules. The cases that hold are:
+
+* A finished result waits for at most seven others, and the depth filter's
+  bypass is taken only when no result waits.
+* Each rotating order passes a waiting requester over at most three times,
+  including one that arrives in the cycle the pointer moves.
+* A page-coherent stream that hits keeps the regroup buffer empty, and a forced
+  issue replaces a page issue one for one, so the throughput and the one-cycle
+  page match are kept.
+* Under a register-port reset alone, the running flag falls 11 ``clk`` periods
+  before the request toggle is cleared, against about four of synchronizer
+  skew, so the ``clk`` side clears its acknowledge before it can see the
+  toggle fall, whichever way metastability resolves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 27 18 13
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R23
+     - A tap that comes back from the texel cache is stored as older than
+       every tap held. A stored tap X on page R waits while one tap in two
+       or three is on page Q and the rest on page P, each page moving to a
+       new line every few taps: each forced issue finds a tap of the other
+       page that has just come back, older than X.
+     - serious
+     - Store a tap that comes back as the youngest entry, so that the taps
+       older than X are fixed when X is stored and X issues within
+       15 x 17 = 255 issue cycles.
+     - Not covered yet. A private texel path stimulus on the RTL of 670d3ce
+       held X for 14,700 cycles eligible and 20,000 cycles in all (one Q tap
+       in three, a new line every four taps).
+     - Open. Not in the layout of run 045.
+   * - R24
+     - Tap TA waits for line A of set 0, and a lone tap on line D of the same
+       set misses into the other way. Both fills complete, both ways are
+       fresh and no miss register is busy, so a new miss to set 0 may take
+       A's way before TA issues. TA misses again, refetches A into D's way,
+       and the round repeats.
+     - serious
+     - Keep a filled way for the taps merged on its miss register until they
+       have read it, or choose the victim when the miss is allocated.
+     - Not covered yet. A private stimulus on the RTL of 670d3ce that times
+       the fills by hand repeated the round 1,000 times (TA waiting 76,063
+       cycles).
+     - Open. Not in the layout of run 045.
+   * - R25
+     - A bound of 4,000 cycles on a lookup's wait, stated for fixed port
+       rates, fails for one lookup whose footprint straddles page-table
+       sectors at every level: 16 second-level misses in turn, each served
+       about every 400 cycles behind the other partitions' requests.
+     - serious
+     - The interface states the bounded choices and no single figure, and
+       the specification gives each testbench run's bound.
+     - The interface, Valid/ready. The corner footprint with a congested
+       request port is not a testbench run.
+     - Documents changed.
+   * - R26
+     - If the core reset cleared the acknowledge toggle or the running flag's
+       synchronizer, a core reset after an odd number of accesses would
+       repeat the last access after the sweep.
+     - serious
+     - None needed. The acknowledge toggle follows the synchronized running
+       flag alone and takes no core reset (specification, Register-port
+       reset alone).
+     - ``test=resets`` (a register read meeting the core reset). A core
+       reset after an odd number of accesses with no request pending is not
+       a separate case.
+     - Holds.
+   * - R27
+     - If the address and write data registers took the register-port reset,
+       an access that the ``clk`` side performs after the reset fell could
+       use a torn address.
+     - minor
+     - None needed. Those registers have no reset and change only when a
+       request is launched.
+     - Unit bench ``register_crossing`` (a write in flight at the reset).
+     - Holds.
+
 Mutants left by the benches
 ===========================
 
 Sign-off draws 30 mutants at each level. Two survived the benches of run 031
 and of its repeat on another machine, and each now has a test that kills it.
-One survived the locked testbench of release 1.1 (run 038). The memory clock
-check of release 1.2's top-level bench kills it, and a unit bench does too,
-so the top's draw scores 30 of 30, where run 038 scored 29. With that check
+One survived the locked testbench of release 1.1 (run 038). The top-level
+bench's memory clock check, added after that release, kills it, and a unit
+bench does too, so the top's draw of release 1.1's RTL scored 30 of 30, where
+run 038 scored 29. With that check
 the top's mutants 19, 22 and 23, which hold a reset active, fail instead of
 hanging.
 

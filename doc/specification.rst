@@ -83,10 +83,11 @@ A lookup is 128 bits.
 
 The result is 32 bits: pixel tag in bits 31:16 and visibility in bits 15:0.
 Results leave in any order, and the pixel tag identifies them. Every
-accepted lookup returns its result within a bound, because no choice in the
-unit passes over a waiting tap, result or request more than a fixed number of
-times (sections Units, Texel cache operation and Hazards). The bound that the
-testbench holds is given with the interface's valid/ready rules.
+accepted lookup returns its result. The choices between waiting taps, results
+and requests each pass a request over a bounded number of times (sections
+Units, Texel cache operation and Hazards), with one exception that is still
+open: taps that come back from the texel cache are stored as older than every
+tap held (design review, R23).
 
 .. list-table::
    :header-rows: 1
@@ -1953,7 +1954,12 @@ lone misses, 4,000 for the sector misses, and up to 15,000 for ``misses`` and
        miss. ``EVT_TEXEL_HITS`` rises by exactly four a hit lookup. The
        results stall until the partitions run out of result credits, one bank
        is read by every tap, and pages that differ only in the second-level
-       page-table tag or in one page-number bit are looked up in turn.
+       page-table tag or in one page-number bit are looked up in turn. After
+       a flush, three resident level-0 pages in different first-level table
+       rows, whose tag bits of x and y are all set, are looked up in the
+       order first, second, third, first, second. ``EVT_PT_MISSES`` must rise
+       by exactly four for each of the first three lookups and not at all for
+       the last two, which hit in the first-level table.
    * - ``test=denormals``
      - Release 1.2 only. The run is part of the patched bench, and only the
        ECO's design files list it. It reads ``ID``, then stores 12 depths as
