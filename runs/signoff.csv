@@ -30,19 +30,19 @@ bohorok_tex_eco1,synth_cells,15606
 bohorok_tex_eco1,timed_endpoints,17900
 bohorok_tex_eco1,wire_length_um,344865
 sampler_partition,bench_hit_latency_cycles,19
-sampler_partition,bench_lookups_per_cycle,0.992
-sampler_partition,cell_area_um2,4675.57
+sampler_partition,bench_lookups_per_cycle,0.9923
+sampler_partition,cell_area_um2,4717.46
 sampler_partition,core_area_um2,14325
 sampler_partition,die_area_um2,14878.1
 sampler_partition,excepted_endpoints,0
 sampler_partition,exceptions,2
-sampler_partition,hold_slack_ns,0.004262
+sampler_partition,hold_slack_ns,0.004464
 sampler_partition,period_ns,0.8889
-sampler_partition,power_mw,19.4868
-sampler_partition,setup_slack_ns,0.008285
-sampler_partition,synth_cells,25329
-sampler_partition,timed_endpoints,23770
-sampler_partition,wire_length_um,220421
+sampler_partition,power_mw,19.4789
+sampler_partition,setup_slack_ns,0.010163
+sampler_partition,synth_cells,25805
+sampler_partition,timed_endpoints,23826
+sampler_partition,wire_length_um,221611
 sampler_partition_eco1,bench_hit_latency_cycles,19
 sampler_partition_eco1,bench_lookups_per_cycle,0.992
 sampler_partition_eco1,cell_area_um2,4675.37
