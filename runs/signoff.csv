@@ -1,19 +1,19 @@
 name,figure,value
 bohorok_tex,bench_hit_latency_cycles,19
-bohorok_tex,bench_lookups_per_cycle,0.992
-bohorok_tex,cell_area_um2,3332.58
+bohorok_tex,bench_lookups_per_cycle,0.9923
+bohorok_tex,cell_area_um2,3397.18
 bohorok_tex,core_area_um2,80838.8
 bohorok_tex,die_area_um2,82099.1
 bohorok_tex,excepted_endpoints,1760
 bohorok_tex,exceptions,8
-bohorok_tex,hold_slack_ns,0.004242
+bohorok_tex,hold_slack_ns,0.005501
 bohorok_tex,max_delays_ns,10.8889
 bohorok_tex,period_ns,0.8889
-bohorok_tex,power_mw,86.9796
-bohorok_tex,setup_slack_ns,0.008696
-bohorok_tex,synth_cells,15588
-bohorok_tex,timed_endpoints,17900
-bohorok_tex,wire_length_um,344834
+bohorok_tex,power_mw,87.2089
+bohorok_tex,setup_slack_ns,0.010012
+bohorok_tex,synth_cells,15728
+bohorok_tex,timed_endpoints,17992
+bohorok_tex,wire_length_um,345088
 bohorok_tex_eco1,bench_hit_latency_cycles,19
 bohorok_tex_eco1,bench_lookups_per_cycle,0.992
 bohorok_tex_eco1,cell_area_um2,3332.86
