@@ -382,8 +382,10 @@ register port and ``clk``.
 Releases
 ========
 
-Release 1.2 is release 1.1 with ECO 1. Software sees two differences, and
-tells the releases apart by ``ID``:
+The RTL in this tree is release 1.1's with repairs of its order rules, laid
+out anew in run 045. Its ports, register addresses, ``ID`` (0x4254_5801),
+latency and throughput are those of release 1.1. Software and the fabric see
+these differences:
 
 .. list-table::
    :header-rows: 1
@@ -391,27 +393,33 @@ tells the releases apart by ``ID``:
 
    * - item
      - release 1.1
-     - release 1.2
-   * - ``ID`` (address 0x000)
-     - 0x4254_5801
-     - 0x4254_5802
-   * - a denormal reference or texel depth in the compare
-     - compared by value
-     - taken as zero of its sign
+     - repaired RTL
+   * - finished results under result back-pressure
+     - lowest-numbered depth filter slot first, so a slot could be passed
+       over without bound
+     - rotating order, a result waits for at most seven others
+   * - a stored tap behind a same-page stream
+     - could wait without bound
+     - issued after at most 16 issues on the last page
+   * - sector requests on ``l2_req``
+     - lowest-numbered partition first
+     - rotating order, offered from a register one cycle later
+   * - line misses of one partition on ``l2_req``
+     - lowest-numbered miss register first
+     - rotating order
+   * - a held register request over a ``reg_rst_n`` reset
+     - could be performed a second time
+     - performed once or not at all
 
-In release 1.2 a denormal depth equals +0, -0 and every other denormal, is
-greater than every negative normal and less than every positive normal
-(Bohorok-TEX specification, section Function). A lookup whose reference and
-texel depths hold no denormal returns the same result in both releases.
-Ports, register addresses, latency and throughput are the same.
+Release 1.2 was planned as release 1.1 with ECO 1, on release 1.1's routed
+databases: ``ID`` 0x4254_5802, and a denormal reference or texel depth taken
+as zero of its sign in the compare. ECO 1's patch and scripts stay in
+``eco/`` and ``flow/scripts``, and run at 5463373 on release 1.1's
+databases. The repaired RTL does not carry ECO 1, and its layout is not
+release 1.1's, so ECO 1 is not applied to it.
 
-Release 1.2's hand-off views are written by ``make eco1-views`` to
-``build/eco1/views``, with the same file names and ports as release 1.1's
-views from ``make views``. The figures in the other sections of this document
-are those of release 1.1. ECO 1 leaves them as they are on run 041's build:
-setup +8.3 ps in the partition and +8.8 ps at the top, hold at FF +4.3 and
-+4.2 ps, flat insertion 540.5 ps and skew 81.1 ps, and the same port needs and
-power.
+The figures in the other sections of this document are those of release 1.1
+(run 038), unless they name run 045.
 
 Estimates
 =========

@@ -1222,22 +1222,22 @@ derate):
 
    * - segment
      - budget at SS
-     - measured (run 038)
+     - measured (run 045)
    * - partition clock pin to flop or SRAM clock pin
      - 240 to 300 ps, at most 60 ps apart
-     - at the tree stage 261.0 to 312.6 ps (51.6 ps), mean 282.9 ps, SRAM
-       clock pins 275.6 to 308.4 ps, placement estimates; extracted,
-       sign-off puts the port registers at a mean of 249.3 ps within
-       22.3 ps
+     - 250.1 to 301.0 ps (50.9 ps), mean 267.7 ps, SRAM clock pins 252.6 to
+       289.7 ps (``make clock-budget``): missed by 1.0 ps at nine ungated
+       ``recent_row`` flops of the texel cache. Run 044 gave 250.2 to
+       299.4 ps, and release 1.1 (run 043) 242.1 to 300.3 ps
    * - clock port to partition clock pins
      - equal for all four copies, within 5 ps
-     - 252.5 to 252.8 ps at the tree stage (placement estimates)
+     - 256.3 to 256.5 ps at the tree stage of run 045 (placement estimates)
    * - total, against the 595 ps limit
      - at most 570 ps
-     - flat, extracted: the copies' registers at 477.0 to 540.5 ps (means
-       503.4 ps ``u_part_ne``, 503.8 ps ``u_part_nw``, 507.7 ps
-       ``u_part_se``, 508.8 ps ``u_part_sw``, each 58.2 ps wide), the
-       spine's at 459.4 to 518.8 ps; insertion 540.5 ps, skew 81.1 ps
+     - flat, extracted (run 045): the copies' registers at 450.4 to 513.3 ps
+       (means 467.9 ps ``u_part_ne``, 468.4 ps ``u_part_nw``, 479.3 ps
+       ``u_part_se``, 480.3 ps ``u_part_sw``, each 50.5 ps wide), the
+       spine's at 468.3 to 511.2 ps; insertion 513.3 ps, skew 62.9 ps
 
 At the tree stage the memory gates' enables keep +20.0 ps of setup at SS at
 their clock pins, which are clocked one gate delay before the memories
@@ -1288,42 +1288,42 @@ plus 20 ps, rounded up to 10 ps). In ``shift`` every partition port has 6 ns.
      - direction
      - flat need (run 021)
      - budget outside the partition
-     - each copy's need (run 038)
+     - each copy's need (run 045)
    * - ``lk_*``, ``ptw_rsp_*``, ``ptw_req_credit``
      - input
      - 407.3 ps
      - 430 ps
-     - sw 253.7, nw 407.1, se 233.9, ne 409.5 ps
+     - sw 236.9, nw 385.7, se 218.9, ne 388.0 ps
    * - ``lk_credit``, ``ptw_req_*``
      - output
      - 239.0 ps
      - 340 ps
-     - sw 144.1, nw 226.7, se 153.4, ne 271.1 ps
+     - sw 148.2, nw 241.9, se 153.7, ne 259.2 ps
    * - ``res_credit``, ``cfg_*``
      - input
      - 319.5 ps
      - 340 ps
-     - sw 250.3, nw 306.3, se 249.4, ne 303.0 ps
+     - sw 259.4, nw 312.9, se 254.7, ne 309.1 ps
    * - ``res_*``, ``evt_*``
      - output
      - 463.1 ps
      - 590 ps
-     - sw 437.7, nw 380.5, se 432.1, ne 366.3 ps
+     - sw 443.0, nw 399.7, se 430.9, ne 369.7 ps
    * - ``rst_n``
      - input
      - 238.8 ps
      - 260 ps
-     - sw 212.3, nw 212.1, se 213.3, ne 212.8 ps
+     - sw 174.0, nw 246.9, se 175.5, ne 248.7 ps
    * - ``fill_*``, ``miss_credit``
      - input
      - 357.2 ps
      - 420 ps (380 ps up to run 028)
-     - sw 306.8, nw 365.3, se 309.6, ne 367.5 ps
+     - sw 269.5, nw 370.5, se 271.5, ne 372.2 ps
    * - ``miss_*``
      - output
      - 396.3 ps
      - 470 ps
-     - sw 344.0, nw 309.8, se 407.8, ne 304.9 ps
+     - sw 426.1, nw 378.8, se 349.2, ne 292.9 ps
    * - ``scan_*``
      - both
      - none (no function in ``func``)
@@ -1334,8 +1334,9 @@ plus 20 ps, rounded up to 10 ps). In ``shift`` every partition port has 6 ns.
 need in every pin group in the same way, on the routed design linked flat at
 SS in ``func``. It reads the budgets from the partition's constraints and
 fails on any need over its budget, naming the pin group, the copy and both
-figures. In run 038 every need lies within its budget. The closest are the north copies' ``lk_*`` and
-``ptw_rsp_*`` inputs (409.5 ps against 430 ps), whose spine registers stand
+figures. In run 045 every need lies within its budget. The closest are the
+north copies' ``rst_n`` (248.7 ps against 260 ps) and ``lk_*`` and
+``ptw_rsp_*`` inputs (388.0 ps against 430 ps), whose spine registers stand
 at the foot, about 180 um from those pins. In run 028 the north copies'
 ``fill_*`` inputs had needed 390.5 and 392.5 ps against the 380 ps budget of
 that run; the partition is closed against 420 ps since run 031.
@@ -1775,15 +1776,15 @@ Figures
    * - ``lookups_per_cycle``
      - ``test=workload``, 12,500 lookups offered one a cycle, sustained and
        page coherent, with a stream whose pages fall back one level. They
-       make 66 line misses, and the fabric offers the beats of each fill
+       made 66 line misses on the RTL of 5463373, and the fabric offers the beats of each fill
        from 30 to 46 cycles after its request.
      - at least 0.99
-     - 0.992 on the RTL of 5463373
+     - 0.9923 on the RTL of 670d3ce (run 045)
    * - ``hit_latency_cycles``
      - ``test=latency``, single lookups into an idle unit, hits in both
        caches on resident pages
      - at most 22
-     - 19 on the RTL of e90397e
+     - 19 on the RTL of 670d3ce (run 045)
 
 Utilization, skew, insertion delay, SLVT share, hold-buffer area, the
 outline and the pin order are measured by the project's own scripts.
