@@ -19,7 +19,10 @@ latency budget passes::
 ``record`` passed at both levels against release 1.1's figures. The figures of this build were
 then recorded (``--record``, 8dce512 and 18da21b) from a second checkout whose build folder
 links to this one's level folders and holds its own sign-off reports, and
-``signoff run --release`` passed at the partition (29 checks, ``record`` compared).
+``signoff run --release`` passed at both levels (29 and 30 checks, ``record`` compared)::
+
+    SIGNOFF PASS sampler_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bohorok_tex: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The top's global route, which in run 044 ended at -76.6 ps, now reads -17.5 ps, on paths from
 ``l2_req_ready`` (489 ps of input delay) through the arbiter's ready into the enables of the new
