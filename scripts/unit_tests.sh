@@ -62,7 +62,7 @@ runs() {
     esac
   done
   if [ "$1" = texel_cache ]; then
-    echo "+scenario=reuse,+seed=6 +scenario=victim,+seed=7 +scenario=queued,+seed=8"
+    echo "+scenario=reuse,+seed=6 +scenario=victim,+seed=7 +scenario=queued,+seed=8 +scenario=fresh,+seed=9"
   fi
 }
 

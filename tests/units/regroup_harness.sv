@@ -21,6 +21,7 @@ module regroup_harness #(
   logic replay_valid;
   tap_physical_t replay_tap;
   logic [1:0] replay_miss_reg;
+  logic replay_retry;
   logic fill_done_valid;
   logic [1:0] fill_done_miss_reg;
   logic empty;
@@ -41,6 +42,7 @@ module regroup_harness #(
     .replay_valid(replay_valid),
     .replay_tap(replay_tap),
     .replay_miss_reg(replay_miss_reg),
+    .replay_retry(replay_retry),
     .fill_done_valid(fill_done_valid),
     .fill_done_miss_reg(fill_done_miss_reg)
   );
@@ -93,9 +95,11 @@ module regroup_harness #(
     end
   end
 
-  // texel cache in its simplest form: replay three cycles after acceptance, fills after a random time
+  // texel cache in its simplest form: replay three cycles after acceptance, fills after a random time. a
+  // retry comes back eligible at once, on a register number that means nothing
   int ready_percent = 100;
   int replay_percent = 0;
+  int retry_percent = 0;
   int fill_delay_max = 0;
   tap_physical_t accepted [2];
   bit accepted_valid [2];
@@ -107,6 +111,8 @@ module regroup_harness #(
   logic [1:0] wait_reg [512];
   int completed = 0;
   int issue_order[$];
+  int retry_serial[$];
+  longint retry_check[$];
 
   initial begin
     for (int i = 0; i < 512; i++) begin
@@ -140,13 +146,20 @@ module regroup_harness #(
           replay_valid <= 1'b1;
           replay_tap <= accepted[1];
           replay_miss_reg <= 2'(m);
-          if (!fill_pending[m]) begin
-            fill_pending[m] = 1'b1;
-            fill_time[m] = cycle + 1 + longint'($urandom % (fill_delay_max + 1));
-          end
-          waiting[serial] = 1'b1;
-          wait_reg[serial] = 2'(m);
           replayed_once[serial] = 1'b1;
+          if (($urandom % 100) < retry_percent) begin
+            replay_retry <= 1'b1;
+            retry_serial.push_back(serial);
+            retry_check.push_back(cycle + 3);
+          end else begin
+            replay_retry <= 1'b0;
+            if (!fill_pending[m]) begin
+              fill_pending[m] = 1'b1;
+              fill_time[m] = cycle + 1 + longint'($urandom % (fill_delay_max + 1));
+            end
+            waiting[serial] = 1'b1;
+            wait_reg[serial] = 2'(m);
+          end
         end else begin
           if (complete[serial]) begin
             fail($sformatf("tap %0d completed twice", serial));
@@ -241,6 +254,51 @@ module regroup_harness #(
     end
   endfunction
 
+  // a retried tap is stored eligible in the second cycle after it comes back
+  always @(posedge clk) begin
+    while ((retry_check.size() > 0) && (retry_check[0] <= cycle)) begin
+      bit found;
+      found = 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (dut.entry_valid[i] && (serial_of(dut.entry_tap[i]) == retry_serial[0])) begin
+          found = 1'b1;
+          if (dut.entry_waiting[i]) begin
+            fail($sformatf("retried tap %0d stored waiting for a fill", retry_serial[0]));
+          end
+        end
+      end
+      if (!found) begin
+        fail($sformatf("retried tap %0d not stored", retry_serial[0]));
+      end
+      void'(retry_serial.pop_front());
+      void'(retry_check.pop_front());
+    end
+  end
+
+  // wait of every stored tap while it is eligible, in issue cycles (the skid register empty). a tap that comes
+  // back is stored as the youngest entry, so no more than DEPTH - 1 entries are older than a stored tap, and
+  // one of them or the tap itself issues in every 18 issue cycles
+  localparam int ELIGIBLE_BOUND = 18 * DEPTH;
+  int eligible_age [DEPTH];
+  int longest_eligible = 0;
+
+  always @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (!rst_n || dut.write_enable[i] || !dut.entry_valid[i] || dut.entry_waiting[i]) begin
+        eligible_age[i] = 0;
+      end else if (!dut.skid_valid) begin
+        eligible_age[i]++;
+        if (eligible_age[i] > longest_eligible) begin
+          longest_eligible = eligible_age[i];
+        end
+        if (eligible_age[i] == ELIGIBLE_BOUND + 1) begin
+          fail($sformatf("tap %0d eligible in entry %0d for %0d issue cycles without issue", serial_of(dut.entry_tap[i]), i,
+                         ELIGIBLE_BOUND + 1));
+        end
+      end
+    end
+  end
+
   // a count of passes stands only while an eligible entry off the last page is there to be served
   always @(posedge clk) begin
     if (rst_n && ((dut.pass_count != '0) || dut.age_limit) && !dut.any_other) begin
@@ -270,6 +328,7 @@ module regroup_harness #(
     issue_ready = 1'b0;
     in_valid = 1'b0;
     replay_valid = 1'b0;
+    replay_retry = 1'b0;
     fill_done_valid = 1'b0;
     repeat (2) @(posedge clk);
     void'($urandom(seed + DEPTH));
@@ -403,6 +462,7 @@ module regroup_harness #(
     for (int round = 0; round < 6; round++) begin
       ready_percent = 40 + 12 * round;
       replay_percent = (round < 3) ? 30 : 90;
+      retry_percent = 25 * (round % 3);
       fill_delay_max = (round % 3) * 40;
       source_gap_percent = (round % 2) * 30;
       for (int i = 0; i < 300; i++) begin
@@ -427,7 +487,7 @@ module regroup_harness #(
     if (completed != serial) begin
       fail($sformatf("%0d taps sent, %0d completed", serial, completed));
     end
-    $display("depth %0d: %0d taps completed", DEPTH, completed);
+    $display("depth %0d: %0d taps completed, longest eligible wait %0d issue cycles", DEPTH, completed, longest_eligible);
     done = 1'b1;
   end
 

@@ -15,6 +15,7 @@ module texel_cache_tb;
   logic replay_valid;
   tap_physical_t replay_tap;
   logic [1:0] replay_miss_reg;
+  logic replay_retry;
   logic fill_done_valid;
   logic [1:0] fill_done_miss_reg;
   logic texel_valid;
@@ -44,6 +45,7 @@ module texel_cache_tb;
     .replay_valid(replay_valid),
     .replay_tap(replay_tap),
     .replay_miss_reg(replay_miss_reg),
+    .replay_retry(replay_retry),
     .fill_done_valid(fill_done_valid),
     .fill_done_miss_reg(fill_done_miss_reg),
     .texel_valid(texel_valid),
@@ -109,6 +111,9 @@ module texel_cache_tb;
   logic [26:0] held_line = '1;
   int held_beats = 4;
 
+  // eligible replays can be held back, so that a new tap is compared ahead of them
+  bit hold_replays = 1'b0;
+
   // taps to send, and taps in flight by id {slot, tap}
   tap_physical_t new_taps[$];
   int ready_replays[$];
@@ -117,6 +122,14 @@ module texel_cache_tb;
   bit flight_waiting [32];
   bit flight_replayed [32];
   logic [1:0] flight_wait_reg [32];
+  int flight_replays [32];
+  bit flight_retry [32];
+
+  initial begin
+    for (int i = 0; i < 32; i++) begin
+      flight_replays[i] = 0;
+    end
+  end
   longint flight_accept [32];
   int delivered = 0;
 
@@ -125,6 +138,7 @@ module texel_cache_tb;
   int count_miss = 0;
   int count_merge = 0;
   int count_replay = 0;
+  int count_retry = 0;
   int count_fill_done = 0;
 
   // spine and fabric model
@@ -174,6 +188,8 @@ module texel_cache_tb;
         int id;
         id = int'({replay_tap.slot, replay_tap.tap});
         count_replay++;
+        flight_replays[id]++;
+        flight_retry[id] = replay_retry;
         if (!flight_busy[id]) begin
           fail($sformatf("replay of tap %0d not in flight", id));
         end
@@ -183,8 +199,13 @@ module texel_cache_tb;
         if (replay_tap != flight_tap[id]) begin
           fail($sformatf("replay of tap %0d changed the tap", id));
         end
-        flight_waiting[id] = 1'b1;
-        flight_wait_reg[id] = replay_miss_reg;
+        if (replay_retry) begin
+          count_retry++;
+          ready_replays.push_back(id);
+        end else begin
+          flight_waiting[id] = 1'b1;
+          flight_wait_reg[id] = replay_miss_reg;
+        end
       end
 
       if (fill_done_valid) begin
@@ -199,7 +220,7 @@ module texel_cache_tb;
       if (load) begin
         issue_valid <= 1'b0;
         if (($urandom % 100) >= issue_gap_percent) begin
-          if (ready_replays.size() > 0) begin
+          if ((ready_replays.size() > 0) && !hold_replays) begin
             int id;
             id = ready_replays.pop_front();
             issue_valid <= 1'b1;
@@ -216,6 +237,7 @@ module texel_cache_tb;
               flight_busy[id] = 1'b1;
               flight_waiting[id] = 1'b0;
               flight_replayed[id] = 1'b0;
+              flight_replays[id] = 0;
               flight_tap[id] = new_taps[0];
               void'(new_taps.pop_front());
             end
@@ -364,6 +386,176 @@ module texel_cache_tb;
     end
   end
 
+  // tag model in the timeline of the compare stage, to check victims and retries. a tap is compared two
+  // cycles after it is taken, comes back one cycle after its compare and is delivered three cycles after
+  // it, so every event is applied three cycles late, checks of a compare before the hits and fill writes
+  // of that same cycle
+  typedef enum int {EVENT_ALLOCATE, EVENT_RETRY, EVENT_HIT, EVENT_FILL} event_kind_t;
+
+  typedef struct {
+    longint time_of;
+    event_kind_t kind;
+    int set;
+    int way;
+    logic [26:0] line;
+  } tag_event_t;
+
+  tag_event_t tag_events[$];
+  bit busy_now [4];
+  bit model_valid [32][2];
+  bit model_fresh [32][2];
+  bit model_owned [32][2];
+  logic [26:0] model_line [32][2];
+  int line_fetches [logic [26:0]];
+
+  function automatic void clear_model();
+    for (int s = 0; s < 32; s++) begin
+      for (int w = 0; w < 2; w++) begin
+        model_valid[s][w] = 1'b0;
+        model_fresh[s][w] = 1'b0;
+        model_owned[s][w] = 1'b0;
+      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      busy_now[m] = 1'b0;
+    end
+    tag_events.delete();
+  endfunction
+
+  function automatic bit any_owned();
+    for (int s = 0; s < 32; s++) begin
+      if (model_owned[s][0] || model_owned[s][1]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic apply_event(tag_event_t e);
+    case (e.kind)
+      EVENT_ALLOCATE: begin
+        if (model_owned[e.set][e.way]) begin
+          fail($sformatf("line %h took way %0d of set %0d, owned by another miss", e.line, e.way, e.set));
+        end
+        if (model_fresh[e.set][e.way]) begin
+          fail($sformatf("line %h took fresh way %0d of set %0d (line %h) before a tap hit it", e.line, e.way, e.set,
+                         model_line[e.set][e.way]));
+        end
+        model_owned[e.set][e.way] = 1'b1;
+      end
+      EVENT_RETRY: begin
+        if (any_owned()) begin
+          fail($sformatf("retry of a tap on line %h while a miss register is busy", e.line));
+        end
+        for (int w = 0; w < 2; w++) begin
+          if (!(model_valid[e.set][w] && model_fresh[e.set][w])) begin
+            fail($sformatf("retry of a tap on line %h while way %0d of set %0d could be taken", e.line, w, e.set));
+          end
+        end
+      end
+      EVENT_HIT: begin
+        bit found;
+        found = 1'b0;
+        for (int w = 0; w < 2; w++) begin
+          if (!found && model_valid[e.set][w] && !model_owned[e.set][w] && (model_line[e.set][w] == e.line)) begin
+            model_fresh[e.set][w] = 1'b0;
+            found = 1'b1;
+          end
+        end
+        if (!found) begin
+          fail($sformatf("tap on line %h hit with no way of set %0d holding it", e.line, e.set));
+        end
+      end
+      default: begin
+        model_valid[e.set][e.way] = 1'b1;
+        model_fresh[e.set][e.way] = 1'b1;
+        model_owned[e.set][e.way] = 1'b0;
+        model_line[e.set][e.way] = e.line;
+      end
+    endcase
+  endtask
+
+  initial clear_model();
+
+  always @(posedge clk) begin
+    if (!rst_n || dut.sweeping) begin
+      clear_model();
+    end else begin
+      tag_event_t e;
+      bit allocate;
+
+      // replays: an allocation takes a free register, a retry is given only with every register free
+      allocate = 1'b0;
+      if (replay_valid) begin
+        int m;
+        m = int'(replay_miss_reg);
+        e.time_of = cycle - 1;
+        e.set = int'(replay_tap.line[4:0]);
+        e.line = replay_tap.line;
+        if (replay_retry) begin
+          e.kind = EVENT_RETRY;
+          e.way = 0;
+          tag_events.push_back(e);
+        end else if (!busy_now[m]) begin
+          allocate = 1'b1;
+          e.kind = EVENT_ALLOCATE;
+          e.way = int'(dut.miss_way[m]);
+          tag_events.push_back(e);
+        end
+      end
+      if (fill_done_valid) begin
+        busy_now[fill_done_miss_reg] = 1'b0;
+      end
+      if (allocate) begin
+        busy_now[replay_miss_reg] = 1'b1;
+      end
+
+      if (texel_valid && !texel.border) begin
+        tap_physical_t sent;
+        sent = flight_tap[int'({texel.slot, texel.tap})];
+        e.kind = EVENT_HIT;
+        e.time_of = cycle - 3;
+        e.set = int'(sent.line[4:0]);
+        e.way = 0;
+        e.line = sent.line;
+        tag_events.push_back(e);
+      end
+      if (dut.tag_we) begin
+        e.kind = EVENT_FILL;
+        e.time_of = cycle;
+        e.line = dut.miss_line[dut.fill_reg];
+        e.set = int'(e.line[4:0]);
+        e.way = int'(dut.miss_way[dut.fill_reg]);
+        tag_events.push_back(e);
+      end
+      if (miss_valid) begin
+        line_fetches[miss_data.line] = line_fetches.exists(miss_data.line) ? line_fetches[miss_data.line] + 1 : 1;
+      end
+
+      // checks of one compare cycle, then its hits, then its fill writes
+      foreach (tag_events[i]) begin
+        if ((tag_events[i].time_of == cycle - 3) && (tag_events[i].kind inside {EVENT_ALLOCATE, EVENT_RETRY})) begin
+          apply_event(tag_events[i]);
+        end
+      end
+      foreach (tag_events[i]) begin
+        if ((tag_events[i].time_of == cycle - 3) && (tag_events[i].kind == EVENT_HIT)) begin
+          apply_event(tag_events[i]);
+        end
+      end
+      foreach (tag_events[i]) begin
+        if ((tag_events[i].time_of == cycle - 3) && (tag_events[i].kind == EVENT_FILL)) begin
+          apply_event(tag_events[i]);
+        end
+      end
+      for (int i = tag_events.size() - 1; i >= 0; i--) begin
+        if (tag_events[i].time_of <= cycle - 3) begin
+          tag_events.delete(i);
+        end
+      end
+    end
+  end
+
   // helpers for the scenarios
   function automatic tap_physical_t make_tap(input int id, input logic [26:0] line, input logic [2:0] x,
                                              input logic [1:0] y);
@@ -398,6 +590,7 @@ module texel_cache_tb;
   endfunction
 
   task automatic send(input logic [26:0] line, input logic [2:0] x, input logic [1:0] y);
+    flight_replays[next_id] = 0;
     new_taps.push_back(make_tap(take_id(), line, x, y));
   endtask
 
@@ -423,6 +616,32 @@ module texel_cache_tb;
       if (flight_busy[i]) begin
         fail($sformatf("%s: tap %0d never delivered", phase, i));
         flight_busy[i] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic wait_replays(input int id, input int count, input string phase);
+    int limit;
+    limit = 0;
+    while (flight_replays[id] < count) begin
+      @(posedge clk);
+      limit++;
+      if (limit > 2000) begin
+        fail($sformatf("%s: tap %0d came back %0d times, expected %0d", phase, id, flight_replays[id], count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_fills(input int count, input string phase);
+    int limit;
+    limit = 0;
+    while (count_fill_done < count) begin
+      @(posedge clk);
+      limit++;
+      if (limit > 2000) begin
+        fail($sformatf("%s: %0d fills done, expected %0d", phase, count_fill_done, count));
+        return;
       end
     end
   endtask
@@ -682,6 +901,90 @@ module texel_cache_tb;
         drain($sformatf("queued words at offset %0d", offset));
         held_line = '1;
       end
+      count_hit = 0;
+      count_miss = 0;
+      count_merge = 0;
+    end
+
+    if (scenario inside {"all", "fresh"}) begin
+      // fresh ways: tap A waits for line A while tap D misses line D of the same set into the other way. both
+      // fills complete, and A and D are held back while tap E of a third line is compared. both ways are fresh
+      // and no miss register is busy, so E must come back as a retry and not take A's way. in odd rounds a
+      // miss on another set is pending, and E waits on its register instead
+      int refetches;
+      refetches = 0;
+      fill_in_order = 1'b1;
+      fill_hold = 0;
+      credit_delay = 2;
+      for (int round = 0; round < 8; round++) begin
+        int set;
+        int id_a;
+        int id_d;
+        int id_e;
+        int id_b;
+        int fills;
+        logic [26:0] line_a;
+        logic [26:0] line_d;
+        logic [26:0] line_e;
+        logic [26:0] line_b;
+        set = 4 * round + 1;
+        line_a = line_at(90 + 4 * round, set);
+        line_d = line_at(91 + 4 * round, set);
+        line_e = line_at(92 + 4 * round, set);
+        line_b = line_at(93 + 4 * round, (set + 2) % 32);
+        sweep();
+        line_fetches.delete();
+
+        fills = count_fill_done;
+        held_line = line_a;
+        held_beats = 0;
+        id_a = next_id;
+        send(line_a, 3'd1, 2'd2);
+        wait_replays(id_a, 1, "fresh: tap on line A");
+        hold_replays = 1'b1;
+        id_d = next_id;
+        send(line_d, 3'd2, 2'd1);
+        wait_replays(id_d, 1, "fresh: tap on line D");
+
+        if (round % 2 == 1) begin
+          held_line = line_b;
+          id_b = next_id;
+          send(line_b, 3'd0, 2'd0);
+          wait_replays(id_b, 1, "fresh: tap on line B");
+        end else begin
+          held_line = '1;
+          held_beats = 4;
+        end
+        wait_fills(fills + 2, "fresh: fills of lines A and D");
+
+        id_e = next_id;
+        send(line_e, 3'd3, 2'd3);
+        wait_replays(id_e, 1, "fresh: tap on line E");
+        if ((round % 2 == 0) && !flight_retry[id_e]) begin
+          fail($sformatf("fresh round %0d: tap on line E not retried with both ways of set %0d fresh and no miss register busy",
+                         round, set));
+        end
+        if ((round % 2 == 1) && (flight_retry[id_e] || (flight_wait_reg[id_e] != flight_wait_reg[id_b]))) begin
+          fail($sformatf("fresh round %0d: tap on line E retried %0d or waited on register %0d, not on line B's %0d", round,
+                         flight_retry[id_e], flight_wait_reg[id_e], flight_wait_reg[id_b]));
+        end
+
+        hold_replays = 1'b0;
+        held_line = '1;
+        held_beats = 4;
+        drain($sformatf("fresh round %0d", round));
+        foreach (line_fetches[line]) begin
+          if (line_fetches[line] > 1) begin
+            fail($sformatf("fresh round %0d: line %h fetched %0d times", round, line, line_fetches[line]));
+            refetches += line_fetches[line] - 1;
+          end
+        end
+        if ((flight_replays[id_a] > 1) || (flight_replays[id_d] > 1)) begin
+          fail($sformatf("fresh round %0d: taps on lines A and D came back %0d and %0d times", round, flight_replays[id_a],
+                         flight_replays[id_d]));
+        end
+      end
+      $display("fresh ways: %0d refetches", refetches);
       count_hit = 0;
       count_miss = 0;
       count_merge = 0;

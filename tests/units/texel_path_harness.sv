@@ -21,6 +21,7 @@ module texel_path_harness #(
   logic replay_valid;
   tap_physical_t replay_tap;
   logic [1:0] replay_miss_reg;
+  logic replay_retry;
   logic fill_done_valid;
   logic [1:0] fill_done_miss_reg;
   logic empty;
@@ -56,6 +57,7 @@ module texel_path_harness #(
     .replay_valid(replay_valid),
     .replay_tap(replay_tap),
     .replay_miss_reg(replay_miss_reg),
+    .replay_retry(replay_retry),
     .fill_done_valid(fill_done_valid),
     .fill_done_miss_reg(fill_done_miss_reg)
   );
@@ -74,6 +76,7 @@ module texel_path_harness #(
     .replay_valid(replay_valid),
     .replay_tap(replay_tap),
     .replay_miss_reg(replay_miss_reg),
+    .replay_retry(replay_retry),
     .fill_done_valid(fill_done_valid),
     .fill_done_miss_reg(fill_done_miss_reg),
     .texel_valid(texel_valid),
@@ -172,6 +175,39 @@ module texel_path_harness #(
         end
         flight_busy[id] = 1'b0;
         delivered++;
+      end
+    end
+  end
+
+  // wait of every stored tap while it is eligible, in issue cycles (the skid register empty). a tap that comes
+  // back is stored as the youngest entry, so no more than REGROUP_DEPTH - 1 entries are older than a stored
+  // tap, and one of them or the tap itself issues in every 18 issue cycles
+  localparam int ELIGIBLE_BOUND = 18 * DEPTH;
+  int eligible_age [DEPTH];
+  int longest_eligible = 0;
+  int retries = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        eligible_age[i] = 0;
+      end
+    end else begin
+      retries += int'(replay_valid && replay_retry);
+      for (int i = 0; i < DEPTH; i++) begin
+        if (u_regroup.write_enable[i] || !u_regroup.entry_valid[i] || u_regroup.entry_waiting[i]) begin
+          eligible_age[i] = 0;
+        end else if (!u_regroup.skid_valid) begin
+          eligible_age[i]++;
+          if (eligible_age[i] > longest_eligible) begin
+            longest_eligible = eligible_age[i];
+          end
+          if (eligible_age[i] == ELIGIBLE_BOUND + 1) begin
+            fail($sformatf("tap %0d on line %h eligible in entry %0d for %0d issue cycles without issue",
+                           int'({u_regroup.entry_tap[i].slot, u_regroup.entry_tap[i].tap}), u_regroup.entry_tap[i].line, i,
+                           ELIGIBLE_BOUND + 1));
+          end
+        end
       end
     end
   end
@@ -286,6 +322,72 @@ module texel_path_harness #(
     end
   endtask
 
+  // single taps: a stream on page 0x100 that moves to a new line every four taps, every third tap on page 0x200
+  // with a new line every four of them, and now and then a lone tap on page 0x300. the stream's misses keep
+  // taps coming back from the texel cache while the lone tap waits eligible in the buffer
+  function automatic logic [26:0] stream_line(input logic [17:0] page, input int index);
+    return {page, 5'((index / 16) % 32), 4'(index % 16)};
+  endfunction
+
+  task automatic send_tap(input logic [26:0] line, output int id);
+    tap_physical_t tap;
+    id = -1;
+    for (int i = 0; i < 32; i++) begin
+      if ((id < 0) && !flight_busy[i]) begin
+        id = i;
+      end
+    end
+    if (id >= 0) begin
+      tap.slot = 3'(id / 4);
+      tap.tap = 2'(id % 4);
+      tap.border = 1'b0;
+      tap.line = line;
+      tap.line_x = 3'($urandom);
+      tap.line_y = 2'($urandom);
+      flight_tap[id] = tap;
+      flight_busy[id] = 1'b1;
+      source.push_back(tap);
+    end
+  endtask
+
+  task automatic returning_stream(input int cycles);
+    int count;
+    int stream_index;
+    int other_index;
+    int lone_index;
+    int lone_id;
+    longint lone_next;
+    count = 0;
+    stream_index = 0;
+    other_index = 0;
+    lone_index = 0;
+    lone_id = -1;
+    lone_next = cycle;
+    repeat (cycles) begin
+      @(posedge clk);
+      if ((lone_id >= 0) && !flight_busy[lone_id]) begin
+        lone_id = -1;
+        lone_next = cycle + 20;
+      end
+      if (source.size() < 2) begin
+        int id;
+        if ((lone_id < 0) && (cycle >= lone_next)) begin
+          send_tap(stream_line(18'h300, (lone_index * 5) % 512), id);
+          lone_id = id;
+          lone_index++;
+        end else if (count % 3 == 0) begin
+          send_tap(stream_line(18'h200, (other_index / 4) * 3 + 1), id);
+          other_index += int'(id >= 0);
+          count += int'(id >= 0);
+        end else begin
+          send_tap(stream_line(18'h100, (stream_index / 4) * 7 + 2), id);
+          stream_index += int'(id >= 0);
+          count += int'(id >= 0);
+        end
+      end
+    end
+  endtask
+
   task automatic settle(input string phase);
     int limit;
     int quiet;
@@ -343,6 +445,15 @@ module texel_path_harness #(
       end
     end
 
+    // taps that come back cannot hold an eligible tap
+    fill_percent = 100;
+    fill_hold = 0;
+    credit_delay = 2;
+    returning_stream(30000);
+    settle("returning stream");
+    $display("depth %0d: returning stream, longest eligible wait %0d issue cycles, %0d retries", DEPTH, longest_eligible,
+             retries);
+
     // misses on many lines of a few pages, with slow fills, so that the buffer fills with waiting taps
     for (int round = 0; round < 6; round++) begin
       fill_hold = (round % 3) * 60;
@@ -356,7 +467,8 @@ module texel_path_harness #(
       settle($sformatf("round %0d", round));
     end
 
-    $display("depth %0d: %0d taps delivered, %0d first-access hits", DEPTH, delivered, hits);
+    $display("depth %0d: %0d taps delivered, %0d first-access hits, %0d retries, longest eligible wait %0d issue cycles",
+             DEPTH, delivered, hits, retries, longest_eligible);
     done = 1'b1;
   end
 
