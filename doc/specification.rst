@@ -85,9 +85,7 @@ The result is 32 bits: pixel tag in bits 31:16 and visibility in bits 15:0.
 Results leave in any order, and the pixel tag identifies them. Every
 accepted lookup returns its result. The choices between waiting taps, results
 and requests each pass a request over a bounded number of times (sections
-Units, Texel cache operation and Hazards), with one exception that is still
-open: taps that come back from the texel cache are stored as older than every
-tap held (design review, R23).
+Units, Texel cache operation and Hazards).
 
 .. list-table::
    :header-rows: 1
@@ -350,10 +348,11 @@ An arriving tap that is not issued is stored and takes part in the choice
 from the next cycle. A skid register behind the issue register takes the
 chosen tap while the texel cache holds the issue register. A tap that the
 texel cache reports as waiting for a fill comes back with its miss register
-number and is stored in the next cycle, as older than every entry held. No
-arriving tap is taken in that cycle. The tap becomes eligible again when that
+number and is stored in the next cycle, as the youngest entry, like an
+arriving tap. No arriving tap is taken in that cycle. The tap becomes eligible again when that
 miss register's fill is complete, and it is stored eligible if the fill
-completes as it comes back. The buffer takes an arriving tap only while its
+completes as it comes back, or if the texel cache sends it back eligible
+(``replay_retry``, section Texel cache operation). The buffer takes an arriving tap only while its
 stored taps, its issue and skid registers and the taps sent to the texel
 cache in the last three cycles that are not border taps number fewer than
 ``REGROUP_DEPTH``, so a tap that comes back always has an entry.
@@ -363,9 +362,10 @@ an eligible stored tap is not on the last page, and after 16 of them the next
 issue is made by the second rule. Every issue by the second rule clears the
 count. A page-coherent stream therefore still issues one tap a cycle, and an
 eligible stored tap sees a tap at least as old as itself issued in every 18
-issue cycles (cycles with the skid register empty). It is issued within
-18 x ``REGROUP_DEPTH`` = 270 issue cycles, plus 18 for each tap that comes
-back from the texel cache in that time, since such a tap is stored as older.
+issue cycles (cycles with the skid register empty). Every entry is stored as
+the youngest, so the taps older than it are fixed when it is stored, and it is
+issued within 18 x ``REGROUP_DEPTH`` = 288 issue cycles of becoming eligible,
+however many taps come back in that time.
 
 Each partition takes one tap per cycle on a page-coherent stream. A lookup has
 four taps, so four partitions sustain one lookup per cycle. The depth
@@ -629,18 +629,23 @@ A tap that misses is handled in this order:
    yet.
 3. It waits on the lowest-numbered busy miss register of its own set,
    otherwise on the lowest-numbered busy miss register.
+4. With no miss register busy, it goes back eligible at once
+   (``replay_retry``) and is issued again.
 
-In every case the tap goes back to the regroup buffer with the miss register
-number and becomes eligible when that register's fill completes. A tap that
-waited without a register then misses again and competes with the other
-missing taps for a free register, and which of them takes it is free. The
-texel cache never stalls on a miss.
+In the first three cases the tap goes back to the regroup buffer with the
+miss register number and becomes eligible when that register's fill
+completes. A tap that waited without a register then misses again and
+competes with the other missing taps for a free register, and which of them
+takes it is free. The texel cache never stalls on a miss.
 
 The victim is the LRU way if it is neither owned by a busy miss register nor
 fresh, otherwise the other way under the same condition. A way is fresh from
-its fill until a tap hits it, so that the taps waiting for a fill cannot be
-starved by later misses to the same set. When no miss register is busy,
-nothing is waited for and the LRU way is taken even if it is fresh. The LRU
+its fill until a tap hits it, and a fresh way is never a victim, so that the
+taps waiting for a fill cannot be starved by later misses to the same set.
+A set whose two ways are both fresh or owned therefore has no victim. If no
+miss register is busy, both ways are fresh, and the taps they wait for are
+already eligible in the regroup buffer. The missing tap is then sent back
+eligible (case 4) and takes a way once one of those taps has hit it. The LRU
 bit is updated by every hit and by every fill completion, which makes the
 filled way the most recent.
 
@@ -728,6 +733,10 @@ results are those of the reference model.
        register of its set, otherwise on the lowest-numbered busy register.
        It becomes eligible when that fill completes and then misses again.
        The same holds when both ways of the set are owned.
+   * - both ways of a set fresh, no miss register busy
+     - The set has no victim and there is no fill to wait for. The tap goes
+       back to the regroup buffer eligible and is issued again. It takes a way
+       once a tap that the way was filled for has hit it.
    * - a tap falls back across levels while a page-table miss is pending
      - The translator has one blocking miss. No tap is issued to the
        first-level cache until the reply, and the missing tap and at most one
@@ -1195,7 +1204,14 @@ and the first node (buffer or clock gate) whose sinks are on average more than
 A clock gate or SRAM buffer whose sinks are late is fed once from the net
 above its driver, never across a clock gate. Raising whole buffer subtrees was
 tried and left out, because each raised buffer loaded the net above it and the
-tree swung further with every round. Six rounds at most are run.
+tree swung further with every round. Six rounds at most are run. After the
+balance, a leaf buffer whose flops are on average more than 16 ps after the
+mean of all sinks is made SLVT, which moves only its own flops. The texel
+cache's compare-stage leaf stood 30 ps after the mean in run 045 and put nine
+flops 1.0 ps past the latency budget below. On that routed partition, SLVT
+took the late end of all sinks to 296.0 ps. Raising such leaves instead put
+203 nodes on the nets above them and spread the sinks over 166 ps at the tree
+stage (run 046).
 
 The top's tree starts at the south pin. The four partition clock pins and the
 spine SRAM's clock gate are taken off the clock net before the tree is built.
