@@ -1204,14 +1204,21 @@ and the first node (buffer or clock gate) whose sinks are on average more than
 A clock gate or SRAM buffer whose sinks are late is fed once from the net
 above its driver, never across a clock gate. Raising whole buffer subtrees was
 tried and left out, because each raised buffer loaded the net above it and the
-tree swung further with every round. Six rounds at most are run. After the
-balance, a leaf buffer whose flops are on average more than 16 ps after the
-mean of all sinks is made SLVT, which moves only its own flops. The texel
-cache's compare-stage leaf stood 30 ps after the mean in run 045 and put nine
-flops 1.0 ps past the latency budget below. On that routed partition, SLVT
-took the late end of all sinks to 296.0 ps. Raising such leaves instead put
-203 nodes on the nets above them and spread the sinks over 166 ps at the tree
-stage (run 046).
+tree swung further with every round. A raise moves its sinks by a whole
+buffer stage, so raises are made in the first five rounds only, and the last
+three of eight rounds only add delay buffers. In run 046 a sixth and last
+round that still raised left the depth filter's stage flops 41 ps before the
+mean.
+
+After the balance, a leaf buffer whose flops are on average more than 16 ps
+after the mean of all sinks is made SLVT, which moves only its own flops. The
+texel cache's compare-stage leaf stood 30 ps after the mean in run 045 and
+put nine flops 1.0 ps past the latency budget below. On that routed
+partition, SLVT took the late end of all sinks to 296.0 ps. Raising such
+leaves instead put 203 nodes on the nets above them and spread the sinks over
+166 ps at the tree stage (run 046). In run 046 59 leaves are made SLVT, and
+the sinks lie at 261.2 to 306.9 ps at the tree stage, on placement
+parasitics.
 
 The top's tree starts at the south pin. The four partition clock pins and the
 spine SRAM's clock gate are taken off the clock net before the tree is built.

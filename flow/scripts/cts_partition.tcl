@@ -181,7 +181,10 @@ detailed_placement
 # clock gate) whose sinks are on average more than the tolerance before the mean of all sinks
 # gets a delay buffer at its input. a clock gate or a memory's own buffer that is late is fed
 # once from the net above its driver: raising buffers loaded the nets above them with long
-# wires, and the tree swung further each round. the mean is taken once, before any move.
+# wires, and the tree swung further each round. the mean is taken once, before any move. a
+# raise moves its sinks by a whole buffer stage, so the last rounds only add delay buffers, and
+# the moves of the last round are not measured again: in run 046 the sixth and last round moved
+# four nodes, and the depth filter's stage flops ended 41 ps before the mean.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -227,7 +230,7 @@ proc cone_arrivals {inst} {
   return $values
 }
 proc balance_node {inst} {
-  global target balance_tolerance raised moves
+  global target balance_tolerance raised moves round raise_rounds
   set values [cone_arrivals $inst]
   if {![llength $values]} {
     return
@@ -241,7 +244,7 @@ proc balance_node {inst} {
     lappend moves delay $inst
     return
   }
-  if {$movable && $offset > $balance_tolerance && ([string match clkbuf_memory_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]) && ![dict exists $raised [$inst getName]]} {
+  if {$movable && $round <= $raise_rounds && $offset > $balance_tolerance && ([string match clkbuf_memory_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]) && ![dict exists $raised [$inst getName]]} {
     set above [[[$driver getInst] findITerm A] getNet]
     if {$above ne "NULL" && [$above getFirstOutput] ne "NULL"} {
       lappend moves raise $inst
@@ -258,7 +261,8 @@ set balance_tolerance 8.0
 set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delay_buffers 0
 set raised [dict create]
-for {set round 1} {$round <= 6} {incr round} {
+set raise_rounds 5
+for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
   set arrival [dict create]
   set all {}
@@ -325,6 +329,46 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: balance added [expr {$delay_buffers - $removed}] delay buffers and fed [dict size $raised] nodes from a level higher"
+
+# late leaves
+# a leaf buffer whose flops are on average more than twice the tolerance after the mean of all
+# sinks is made SLVT, which moves only its own flops. the texel cache's compare-stage leaf stood
+# 30 ps after the mean in run 045 and put nine flops 1.0 ps past the partition's latency budget.
+# on that routed partition SLVT took the leaf's flops from 301.0 to 290 ps and the late end of
+# all sinks to 296.0 ps. raising such leaves instead loaded the nets above them and swung the tree
+estimate_parasitics -placement
+set arrival [dict create]
+set all {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    set value [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  } elseif {[string match fakeram* $master]} {
+    set value [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+  } else {
+    continue
+  }
+  dict set arrival [$inst getName] $value
+  lappend all $value
+}
+set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+set late_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || ![string match BUF*_ASAP7_75t_L [[$inst getMaster] getName]]} continue
+  lassign [clock_children [[$inst findITerm Y] getNet]] sinks nodes
+  if {[llength $nodes] || ![llength $sinks]} continue
+  set values {}
+  foreach sink $sinks {
+    lappend values [dict get $arrival [$sink getName]]
+  }
+  set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+  if {$offset <= 2 * $balance_tolerance} continue
+  regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] _ASAP7_75t_SL faster
+  $inst swapMaster [[ord::get_db] findMaster $faster]
+  puts "cts: late leaf [$inst getName], [llength $sinks] sinks [format %.1f $offset] ps after the mean, made SLVT"
+  incr late_leaves
+}
+puts "cts: $late_leaves late leaves made SLVT"
 estimate_parasitics -placement
 repair_clock_nets
 unset_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
