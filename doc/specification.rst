@@ -2013,18 +2013,27 @@ Each unit has a self-checking testbench of its own in tests/units:
        fallback past level 15 or S, a page-coherent fallback stream at one tap
        a cycle, a flush after a table change, and a reset in mid-traffic
    * - ``regroup_buffer_tb``
-     - bypass, capacity, page order, a stream and a fill that completes as its
-       tap comes back, at depths 8, 16 and 24
+     - bypass, capacity, page order, a stream, a fill that completes as its
+       tap comes back and taps sent back eligible, at depths 8, 16 and 24.
+       Every stored tap must issue within 18 x depth issue cycles of
+       becoming eligible
    * - ``texel_cache_tb``
      - miss and hit, border taps, merge, two misses to one set with beats out
        of order, a third line while both ways are owned, every miss register
        busy, the sweep, full bank queues, compare reuse against a fill, a
        victim under a hit, completion only with every word in the banks, and
-       random traffic
+       random traffic. Every victim, hit and tap sent back eligible is checked
+       against a tag model, so a fresh or owned way is never a victim.
+       Scenario ``fresh`` fills both ways of a set for waiting taps and then
+       misses a third line into the set, which must be sent back eligible
+       and must not cause a line to be fetched twice
    * - ``texel_path_tb``
      - regroup buffer and texel cache together at depths 8, 16 and 24: a
-       page-coherent stream at one tap a cycle, and slow fills that fill the
-       regroup buffer with waiting taps
+       page-coherent stream at one tap a cycle, slow fills that fill the
+       regroup buffer with waiting taps, and 30,000 cycles of a stream with
+       every third tap on a second page, every line changed every few taps,
+       and a lone tap on a third page. Every stored tap must issue within
+       18 x depth issue cycles of becoming eligible
    * - ``depth_filter_tb``
      - the compare against double precision, slots, the latency from a slot's
        last texel to its result, and a reset with every slot busy. Release
@@ -2043,6 +2052,13 @@ Each unit has a self-checking testbench of its own in tests/units:
        signals, the intake rate, a flush, a core reset with a register request
        held across it, and a register-port reset alone. Release 1.2's checks
        ``ID`` against the literal 0x4254_5802.
+   * - ``register_crossing_tb``
+     - the register port and register file with either crossing bit delayed
+       by up to the constrained path delay, at many phases of ``reg_clk``
+       against ``clk``: a register-port reset alone after a counter write, a
+       held ``FLUSH`` write and a write whose acknowledge has not yet
+       crossed, each of which must be performed once, with the configuration
+       and counters kept
    * - ``sram_clock_tb``
      - one SRAM wrapper: the macro's clock edges counted against the cycles
        with ``ce``, with the reset held or with ``scan_en`` high, the read
