@@ -431,13 +431,17 @@ the plan and the changed rules. The cases that hold are:
        new line every few taps: each forced issue finds a tap of the other
        page that has just come back, older than X.
      - serious
-     - Store a tap that comes back as the youngest entry, so that the taps
-       older than X are fixed when X is stored and X issues within
-       15 x 17 = 255 issue cycles.
-     - Not covered yet. A private texel path stimulus on the RTL of 670d3ce
-       held X for 14,700 cycles eligible and 20,000 cycles in all (one Q tap
-       in three, a new line every four taps).
-     - Open. Not in the layout of run 045.
+     - Every entry, a tap that comes back included, is stored as the
+       youngest, so the taps older than X are fixed when X is stored and X
+       issues within 18 x ``REGROUP_DEPTH`` = 288 issue cycles of becoming
+       eligible.
+     - Unit bench ``texel_path``, phase ``returning_stream``: 30,000 cycles
+       of the stream above at depths 8, 16 and 24, failing on any stored tap
+       eligible for more than 18 x depth issue cycles. It fails on the RTL of
+       560496b at every seed (the longest wait 16,987 issue cycles at depth
+       16), and the longest wait after the fix is 56. The top-level bench has
+       no run that shows this at the ports.
+     - Fixed. In the layout of run 046.
    * - R24
      - Tap TA waits for line A of set 0, and a lone tap on line D of the same
        set misses into the other way. Both fills complete, both ways are
@@ -445,12 +449,17 @@ the plan and the changed rules. The cases that hold are:
        A's way before TA issues. TA misses again, refetches A into D's way,
        and the round repeats.
      - serious
-     - Keep a filled way for the taps merged on its miss register until they
-       have read it, or choose the victim when the miss is allocated.
-     - Not covered yet. A private stimulus on the RTL of 670d3ce that times
-       the fills by hand repeated the round 1,000 times (TA waiting 76,063
-       cycles).
-     - Open. Not in the layout of run 045.
+     - A fresh way is never a victim. A tap that finds no victim waits on a
+       busy miss register as before, and with none busy it goes back
+       eligible at once (``replay_retry``). The taps that the fresh ways
+       wait for are then already eligible and older than it.
+     - Unit bench ``texel_cache``, scenario ``fresh``, which checks every
+       victim against a tag model and counts refetches. On the RTL of
+       560496b it fails (a fresh way taken, a line fetched twice), and after
+       the fix no line is fetched twice. At the ports, ``test=caches``
+       (``lru_fill_case``) reads 8, 4 and 4 requests for its three lines on
+       560496b and must read 4, 4 and 4.
+     - Fixed. In the layout of run 046.
    * - R25
      - A bound of 4,000 cycles on a lookup's wait, stated for fixed port
        rates, fails for one lookup whose footprint straddles page-table
