@@ -537,11 +537,48 @@ hanging.
        wrong, since a queued word is always written before a hit can read
        it. The existing queue test never had a word in entry 0 at the
        moment that matters.
-     - ``test=caches``, corners 0 to 3: three lines of one set, with the
-       first line's last word queued in bank 0's entry 0 behind the second
-       line's last word while a one-texel stream keeps bank 0 read. The
-       second line must complete first and be the line evicted and fetched
-       again (4, 8 and 4 line requests). The mutant gives 5, 7 and 4.
+     - ``test=caches``, corners 0 to 3, killed it up to 560496b: three lines
+       of one set, with the first line's last word queued in bank 0's entry 0
+       behind the second line's last word while a one-texel stream keeps
+       bank 0 read. The second line had to complete first and be the line
+       evicted and fetched again (4, 8 and 4 line requests), and the mutant
+       gave 5, 7 and 4. Since a fresh way is never a victim (9f4ab94), no
+       line is evicted there, and the same mutant survives the top's draw
+       as 31 (see below).
+   * - partition, 25 and 101 (9f4ab94)
+     - ``rtl/texel_cache.sv:692``, a fill's enable of one fresh bit stuck at
+       0 (set 3 way 1, and set 19 way 0), so that way is never kept for its
+       waiting taps
+     - The fresh-way case ran over the sets in rising order, and each set's
+       first line then took way 0 in sets 0 to 15 and way 1 in the others,
+       so only one fresh bit of each set was tested.
+     - ``test=caches``: the fresh-way case again after a flush, with the sets
+       in falling order, so each set's first line takes the other way. Both
+       fail with ``set N: 4 requests for a third line while one way was
+       fresh and the other owned``.
+   * - partition, 3 (9f4ab94)
+     - ``rtl/texel_cache.sv:676``, the LRU bit written by a fill of set 27
+       inverted
+     - None. The mutant is equivalent. A filled way is fresh until a tap hits
+       it, and while it is fresh the victim is the other way or there is
+       none, whatever the LRU bit says. The hit that clears the fresh bit
+       writes the LRU bit to the value that the fill wrote. So no LRU value
+       written by a fill is read, in any set.
+     - None possible. The fill's LRU write is redundant in the RTL as well.
+   * - top, 31 (9f4ab94)
+     - ``rtl/fill_beat_queue.sv:103``, as top 30 above, in entry 0 of bank
+       0's queue in ``u_part_ne``
+     - The mutant moves register 0's completion up to about three cycles
+       early or a few cycles late. A tap is taken only while the bank's
+       queued words and the taps on their way to it number fewer than four,
+       so every word queued before a tap issues is written before it reads
+       the bank, and an early completion cannot return a stale texel. A
+       probe on the mutant over ``caches``, ``workload``, ``misses`` and
+       ``backpressure`` saw 21 early completions and no read of a queued
+       row.
+     - None at the ports. Only a cycle-exact reference model could see the
+       changed completion time. It stays a survivor, and the top's draw
+       scores 29 of 30.
    * - top, 17 (run 038)
      - ``rtl/sram_256x64.sv:22``, the reset of bank 0's SRAM clock gate in
        ``u_part_se`` stuck at 1, so the gate stays open and the macro is
