@@ -383,7 +383,7 @@ Releases
 ========
 
 The RTL in this tree is release 1.1's with repairs of its order rules, laid
-out anew in run 045. Its ports, register addresses, ``ID`` (0x4254_5801),
+out anew in run 046. Its ports, register addresses, ``ID`` (0x4254_5801),
 latency and throughput are those of release 1.1. Software and the fabric see
 these differences:
 
@@ -401,6 +401,14 @@ these differences:
    * - a stored tap behind a same-page stream
      - could wait without bound
      - issued after at most 16 issues on the last page
+   * - a stored tap while taps come back from the texel cache
+     - could wait without bound, since each tap that came back was stored as
+       older
+     - every tap is stored as the youngest and issues within 288 issue
+       cycles of becoming eligible
+   * - a filled line whose waiting tap has not read it
+     - could be evicted and fetched again, over and over
+     - kept until a tap hits it
    * - sector requests on ``l2_req``
      - lowest-numbered partition first
      - rotating order, offered from a register one cycle later
@@ -419,7 +427,7 @@ databases. The repaired RTL does not carry ECO 1, and its layout is not
 release 1.1's, so ECO 1 is not applied to it.
 
 The figures in the other sections of this document are those of release 1.1
-(run 038), unless they name run 045.
+(run 038), unless they name run 046.
 
 Estimates
 =========

@@ -1245,22 +1245,22 @@ derate):
 
    * - segment
      - budget at SS
-     - measured (run 045)
+     - measured (run 046)
    * - partition clock pin to flop or SRAM clock pin
      - 240 to 300 ps, at most 60 ps apart
-     - 250.1 to 301.0 ps (50.9 ps), mean 267.7 ps, SRAM clock pins 252.6 to
-       289.7 ps (``make clock-budget``): missed by 1.0 ps at nine ungated
-       ``recent_row`` flops of the texel cache. Run 044 gave 250.2 to
-       299.4 ps, and release 1.1 (run 043) 242.1 to 300.3 ps
+     - 245.8 to 295.4 ps (49.6 ps), mean 268.0 ps, SRAM clock pins 257.3 to
+       293.7 ps (``make clock-budget``). Run 045, before the late leaves
+       were made SLVT, gave 250.1 to 301.0 ps, and release 1.1 (run 043)
+       242.1 to 300.3 ps
    * - clock port to partition clock pins
      - equal for all four copies, within 5 ps
-     - 256.3 to 256.5 ps at the tree stage of run 045 (placement estimates)
+     - 256.3 to 256.5 ps at the tree stage of run 046 (placement estimates)
    * - total, against the 595 ps limit
      - at most 570 ps
-     - flat, extracted (run 045): the copies' registers at 450.4 to 513.3 ps
-       (means 467.9 ps ``u_part_ne``, 468.4 ps ``u_part_nw``, 479.3 ps
-       ``u_part_se``, 480.3 ps ``u_part_sw``, each 50.5 ps wide), the
-       spine's at 468.3 to 511.2 ps; insertion 513.3 ps, skew 62.9 ps
+     - flat, extracted (run 046): the copies' registers at 443.5 to 507.9 ps
+       (means 465.6 ps ``u_part_ne``, 465.9 ps ``u_part_nw``, 480.9 ps
+       ``u_part_se``, 480.7 ps ``u_part_sw``, each 49.0 ps wide), the
+       spine's at 465.7 to 522.5 ps; insertion 522.5 ps, skew 78.9 ps
 
 At the tree stage the memory gates' enables keep +20.0 ps of setup at SS at
 their clock pins, which are clocked one gate delay before the memories
@@ -1311,42 +1311,42 @@ plus 20 ps, rounded up to 10 ps). In ``shift`` every partition port has 6 ns.
      - direction
      - flat need (run 021)
      - budget outside the partition
-     - each copy's need (run 045)
+     - each copy's need (run 046)
    * - ``lk_*``, ``ptw_rsp_*``, ``ptw_req_credit``
      - input
      - 407.3 ps
      - 430 ps
-     - sw 236.9, nw 385.7, se 218.9, ne 388.0 ps
+     - sw 234.1, nw 386.4, se 222.2, ne 388.5 ps
    * - ``lk_credit``, ``ptw_req_*``
      - output
      - 239.0 ps
      - 340 ps
-     - sw 148.2, nw 241.9, se 153.7, ne 259.2 ps
+     - sw 149.6, nw 240.1, se 158.2, ne 266.4 ps
    * - ``res_credit``, ``cfg_*``
      - input
      - 319.5 ps
      - 340 ps
-     - sw 259.4, nw 312.9, se 254.7, ne 309.1 ps
+     - sw 260.9, nw 304.7, se 256.4, ne 301.0 ps
    * - ``res_*``, ``evt_*``
      - output
      - 463.1 ps
      - 590 ps
-     - sw 443.0, nw 399.7, se 430.9, ne 369.7 ps
+     - sw 448.8, nw 402.6, se 457.6, ne 367.3 ps
    * - ``rst_n``
      - input
      - 238.8 ps
      - 260 ps
-     - sw 174.0, nw 246.9, se 175.5, ne 248.7 ps
+     - sw 171.4, nw 247.3, se 171.9, ne 249.0 ps
    * - ``fill_*``, ``miss_credit``
      - input
      - 357.2 ps
      - 420 ps (380 ps up to run 028)
-     - sw 269.5, nw 370.5, se 271.5, ne 372.2 ps
+     - sw 280.1, nw 386.9, se 282.9, ne 388.3 ps
    * - ``miss_*``
      - output
      - 396.3 ps
      - 470 ps
-     - sw 426.1, nw 378.8, se 349.2, ne 292.9 ps
+     - sw 418.4, nw 385.6, se 372.6, ne 293.6 ps
    * - ``scan_*``
      - both
      - none (no function in ``func``)
@@ -1357,9 +1357,9 @@ plus 20 ps, rounded up to 10 ps). In ``shift`` every partition port has 6 ns.
 need in every pin group in the same way, on the routed design linked flat at
 SS in ``func``. It reads the budgets from the partition's constraints and
 fails on any need over its budget, naming the pin group, the copy and both
-figures. In run 045 every need lies within its budget. The closest are the
-north copies' ``rst_n`` (248.7 ps against 260 ps) and ``lk_*`` and
-``ptw_rsp_*`` inputs (388.0 ps against 430 ps), whose spine registers stand
+figures. In run 046 every need lies within its budget. The closest are the
+north copies' ``rst_n`` (249.0 ps against 260 ps) and ``lk_*`` and
+``ptw_rsp_*`` inputs (388.5 ps against 430 ps), whose spine registers stand
 at the foot, about 180 um from those pins. In run 028 the north copies'
 ``fill_*`` inputs had needed 390.5 and 392.5 ps against the 380 ps budget of
 that run; the partition is closed against 420 ps since run 031.
@@ -1802,12 +1802,12 @@ Figures
        made 66 line misses on the RTL of 5463373, and the fabric offers the beats of each fill
        from 30 to 46 cycles after its request.
      - at least 0.99
-     - 0.9923 on the RTL of 670d3ce (run 045)
+     - 0.9914 on the RTL of 9f4ab94 (run 046)
    * - ``hit_latency_cycles``
      - ``test=latency``, single lookups into an idle unit, hits in both
        caches on resident pages
      - at most 22
-     - 19 on the RTL of 670d3ce (run 045)
+     - 19 on the RTL of 9f4ab94 (run 046)
 
 Utilization, skew, insertion delay, SLVT share, hold-buffer area, the
 outline and the pin order are measured by the project's own scripts.
