@@ -7,55 +7,54 @@ depth texels from a texel cache and returns a 16-bit visibility. It is built in 
 (888.9 ps) as a top level, `bohorok_tex`, holding a spine and four copies of the hardened partition
 `sampler_partition`, with 25 SRAM macros. The RTL in this tree is release 1.1's with repairs of
 its order rules: finished results, sector requests and line misses leave in rotating order, the
-regroup buffer's preference for the last page has an age limit, and a register-port reset no
-longer performs the last request again.
+regroup buffer's preference for the last page has an age limit and every tap is stored as its
+youngest entry, a filled line is kept until a tap reads it, and a register-port reset no longer
+performs the last request again.
 
 ![the top with its four partitions](doc/images/bohorok_tex_layout.png)
 ![the partition](doc/images/sampler_partition_routed.png)
 
-Above, the top of run 045 (232.47 by 353.16 um), drawn from its merged GDS by `make pictures`
+Above, the top of run 046 (232.47 by 353.16 um), drawn from its merged GDS by `make pictures`
 (`scripts/gds_picture.py`, active layer, M3 and M4): the four copies of `sampler_partition` with
 their own layout, the spine between them, and the SRAMs, which have no layout of their own, white.
-Below, the partition of run 045 with its wires.
+Below, the partition of run 046 with its wires.
 
 ## Targets and results
 
-`make signoff` from an empty build at 670d3ce (run 045) gives SIGNOFF PASS at both levels, and
-scan shift, four-state, flat timing in both modes, port budgets, view read-back and the target
-checks pass. The partition clock latency budget misses by 1.0 ps and stands in
-`signoff/pending`, so the design is not signed off as a whole. The figures were then recorded
-from that build, and `signoff run --release` passes at the partition and at the top. Release 1.1
-(598ab49) stays the last release. Two faults found in review of the repaired order rules are
-open (see Open items).
+`make signoff` at 9f4ab94 with the clock tree script of 6b30dca (run 046) gives SIGNOFF PASS
+at both levels, and scan shift, four-state, flat timing in both modes, port budgets, the
+partition clock latency budget, view read-back and the target checks pass. `signoff/pending` is
+empty. The figures were then recorded from that build (`signoff run --record`). Release 1.1
+(598ab49) stays the last release, since no release of the repaired RTL has been asked for.
 
-| target | limit | measured (run 045) | source |
+| target | limit | measured (run 046) | source |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS at every configuration | `sampler_partition` PASS (29 checks), `bohorok_tex` PASS (30 checks), `record` included | `signoff` in `make signoff` |
-| power at the workload (TT), partition | at most 24.0 mW (goal) | 19.48 mW (estimate: kit SRAM views) | `signoff` |
-| power at the workload (TT), top with its four copies | at most 105.0 mW (goal) | 87.21 mW (estimate: kit SRAM views) | `signoff` |
-| sustained lookups a cycle (`lookups_per_cycle`), 12,500 lookups with 66 line misses (counted on release 1.1's RTL), fills after 30 to 46 cycles | at least 0.99 | 0.9923 | bench `test=workload` in sign-off |
+| power at the workload (TT), partition | at most 24.0 mW (goal) | 19.49 mW (estimate: kit SRAM views) | `signoff` |
+| power at the workload (TT), top with its four copies | at most 105.0 mW (goal) | 87.18 mW (estimate: kit SRAM views) | `signoff` |
+| sustained lookups a cycle (`lookups_per_cycle`), 12,500 lookups with 66 line misses (counted on release 1.1's RTL), fills after 30 to 46 cycles | at least 0.99 | 0.9914 | bench `test=workload` in sign-off |
 | hit latency (`hit_latency_cycles`) | at most 22 cycles | 19 | bench `test=latency` in sign-off |
-| partition setup / hold at SS, FF (sign-off, extracted) | 0 ps | +10.2 ps / +18.6 ps SS, +4.5 ps FF | `signoff` |
-| top setup / hold (sign-off, partitions by their views) | 0 ps | +10.0 ps (`check_partition` to `ptw_req_credit` in the second-level page-table cache) / +17.4 ps SS, +5.5 ps FF | `signoff` |
-| flat setup / hold across both levels, `func` | 0 ps | +10.0 ps / +17.4 ps SS, +4.5 ps FF; out of a copy at least +78.2 ps | `make flat-timing` |
+| partition setup / hold at SS, FF (sign-off, extracted) | 0 ps | +9.0 ps / +7.8 ps SS, +3.8 ps FF | `signoff` |
+| top setup / hold (sign-off, partitions by their views) | 0 ps | +3.9 ps (`l2_req_ready` to the miss arbiter's count register) / +13.1 ps SS, +5.9 ps FF | `signoff` |
+| flat setup / hold across both levels, `func` | 0 ps | +3.9 ps / +10.3 ps SS, +5.3 ps FF; out of a copy at least +70.4 ps (`res_valid` of `u_part_se`) | `make flat-timing` |
 | flat setup / hold, `shift` | 0 ps | passes at SS and FF | `make flat-timing` |
-| worst slew at SS | at most 320 ps | 302.6 ps partition, 278.7 ps top | `signoff` |
-| clock slew at TT | at most 60 ps | 44.2 ps partition, 32.1 ps top | `signoff` |
-| insertion delay to any flop or SRAM clock pin, flat | at most 595 ps | 513.3 ps | `make flat-timing` |
-| clock skew across both levels, flat | at most 100 ps | 62.9 ps (spine mean 491.3 ps, copies' means 467.9 to 480.3 ps) | `make flat-timing` |
-| partition clock latency (from its pin to every flop and SRAM clock pin, late at SS) | 240 to 300 ps, at most 60 ps apart | **missed**: 250.1 to 301.0 ps, 50.9 ps apart; 9 flops over by up to 1.0 ps (pending) | `make clock-budget` |
-| partition port budgets | each copy's need within its budget | all 28 within; closest `rst_n` of `u_part_ne`, 248.7 ps against 260 ps | `make port-budgets` |
-| static IR drop, both levels added | at most 3% | partition 0.27% + top 1.07% = 1.34% | `signoff`, `make check-targets` |
-| partition utilization, 1:2 | 54% (52 to 56%) | 55.8%, 86.78 x 171.45 um | `make check-targets` |
+| worst slew at SS | at most 320 ps | 304.4 ps partition, 244.1 ps top | `signoff` |
+| clock slew at TT | at most 60 ps | 44.0 ps partition, 26.8 ps top | `signoff` |
+| insertion delay to any flop or SRAM clock pin, flat | at most 595 ps | 522.5 ps | `make flat-timing` |
+| clock skew across both levels, flat | at most 100 ps | 78.9 ps (spine mean 491.3 ps, copies' means 465.6 to 480.9 ps) | `make flat-timing` |
+| partition clock latency (from its pin to every flop and SRAM clock pin, late at SS) | 240 to 300 ps, at most 60 ps apart | 245.8 to 295.4 ps, 49.6 ps apart (run 045: 250.1 to 301.0 ps, missed) | `make clock-budget` |
+| partition port budgets | each copy's need within its budget | all 28 within; closest `rst_n` of `u_part_ne`, 249.0 ps against 260 ps | `make port-budgets` |
+| static IR drop, both levels added | at most 3% | partition 0.38% + top 0.91% = 1.29% | `signoff`, `make check-targets` |
+| partition utilization, 1:2 | 54% (52 to 56%) | 55.6%, 86.78 x 171.45 um | `make check-targets` |
 | channels between partitions | at most 12 um | 8.07 um | `make check-targets` |
-| SLVT share | at most 32% | 22.4% partition, 21.1% top | `make check-targets` |
-| hold buffers | under 10% of cell area | 8.72% partition, 6.20% top, 8.34% flat | `make check-targets` |
+| SLVT share | at most 32% | 23.0% partition, 21.1% top | `make check-targets` |
+| hold buffers | under 10% of cell area | 8.94% partition, 6.17% top, 8.52% flat | `make check-targets` |
 | pin edges and written pin order | every pin on the spine side; the order in `doc/pin_order.rst` | 521 of 521 partition pins on the spine edge; 597 top pins at the foot, 0 moved | `make check-targets` |
 | DRC and LVS | no marker outside the stock classes; clean LVS | both levels pass | `signoff` |
-| scan shift through every chain | every chain | 5,682 scan flops a partition; 26,233 at the top | `make scan-sim` |
+| scan shift through every chain | every chain | 5,684 scan flops a partition; 26,241 at the top | `make scan-sim` |
 | no control output unknown after reset (four-state) | none | none at either level | `make fourstate-sim` |
-| hand-off views read back | the top times on the partition's views, no negative slack | setup +10.0 ps, hold +17.4 ps at SS and +5.5 ps at FF | `make view-readback` |
-| mutants caught (top / partition draw) | 85% of 30, 70% of 20 in control | 30 of 30 / 29 of 30 (survivor 12, killed by a check added since), control 20 of 20 at both | `signoff` |
+| hand-off views read back | the top times on the partition's views, no negative slack | setup +3.9 ps, hold +13.1 ps at SS and +6.5 ps at FF | `make view-readback` |
+| mutants caught (top / partition draw) | 85% of 30, 70% of 20 in control | 29 of 30 / 29 of 30 (survivors top 31 and partition 3, see the design review), control 20 of 20 at both | `signoff` |
 
 Power by group and by cell kind, from sign-off's instance report (`scripts/power_table.py`),
 release 1.0.1 (run 033) against 1.1 (run 038). The SRAM rows rest on the kit's SRAM views, which
@@ -82,15 +81,15 @@ are estimates.
 | other logic | 1.74 | 1.69 | 0.76 | 0.77 |
 
 Of release 1.1's 15.13 mW saving in the partition, 14.42 mW is the SRAM clock pins and 0.61 mW
-flops and clock buffers behind the new fill-word and reply gates. The repaired RTL draws 19.48 mW
-a partition and 87.21 mW at the top (run 045). Release 1.1's saving at the top is 63.5 mW a unit,
+flops and clock buffers behind the new fill-word and reply gates. The repaired RTL draws 19.49 mW
+a partition and 87.18 mW at the top (run 046). Release 1.1's saving at the top is 63.5 mW a unit,
 about 3.8 W across the 60 units of a GPU (estimate).
 
 Size, against the plan's estimates of 25,000 cells a partition, 14,000 for the spine and 114,000
-in all (as placed): synthesis gives 25,805 cells a partition and 15,728 for the top; placement
-holds 26,647 standard cells a partition and 18,547 at the top, 125,135 in all; the routed
-databases hold 31,704 a partition and 21,625 at the top, 148,441 in all, of which 4,033 a
-partition and 2,064 at the top are hold cells (run 045, `make check-targets`).
+in all (as placed): synthesis gives 25,417 cells a partition and 15,728 for the top; placement
+holds 26,262 standard cells a partition and 18,547 at the top, 123,595 in all; the routed
+databases hold 31,414 a partition and 21,608 at the top, 147,264 in all, of which 4,111 a
+partition and 2,052 at the top are hold cells (run 046, `make check-targets`).
 
 SRAM timing rests on typical-only views with a 10% derate, and SRAM power on those views and the
 stated figures, so the timing and power figures are estimates.
@@ -103,7 +102,7 @@ stated figures, so the timing and power figures are estimates.
 | 1.0.1 | 171362e | runs 033 and 034, each from an empty build | both `make signoff` runs pass at both levels, with every own check, in 1 h 55 min each side by side (6 threads each) on this machine; `signoff run --release` passes at both levels on run 033's build |
 | 1.1 | 598ab49 (tag `release-1.1`), which records run 038 | run 038, from an empty build | `make signoff` from an empty build in 2 h 10 min at 6 threads: every check at both levels and every own check pass except `record`, which held release 1.0.1's power; `--record` and then `--release` pass at both levels on that build. The run started at 96d412b, and the checkout moved to 5fbada4 during the top's routing, which changes only the scan simulation's cell models and the specification; no flow stage reads either. `make signoff` was not run again at the release commit after the figures were recorded |
 | 1.2 (ECO 1) | not released, deferred | run 041's build (attempt) | ECO 1 on release 1.1's databases passed at both ECO configurations on run 041's build; no clean run. Its patch and scripts run at 5463373 |
-| repaired RTL | not released | run 045, from an empty build at 670d3ce | both levels SIGNOFF PASS and every own check but the clock latency budget (1.0 ps over); figures recorded from that build, and `--release` passes at the partition and at the top |
+| repaired RTL | not released | run 046, at 9f4ab94 with the tree script of 6b30dca | both levels SIGNOFF PASS and every own check passes; figures recorded from that build. Run 045 (670d3ce, before reviews R23 and R24 were fixed) passed all but the clock latency budget |
 
 Release 1.1 changes the RTL after freeze for power: each SRAM wrapper gates its macro's clock
 (specification, sections Clocks and Memories), and the partition's fill word and page-table
@@ -120,29 +119,34 @@ repaired RTL is laid out anew, so ECO 1 no longer applies to the tree's layout. 
 the build and CI; `make signoff` at 5463373 runs them on release 1.1's databases (runs 039 to
 042).
 
-The repaired RTL changes four order rules of release 1.1 (specification, sections Units, Texel
+The repaired RTL changes the order rules of release 1.1 (specification, sections Units, Texel
 cache operation and Hazards): the depth filter releases finished results in rotating order, the
 regroup buffer's preference for the last page gives way after 16 issues to an older tap on
-another page, line misses and sector requests leave in rotating order, the sector request from a
-register of its own, and a register-port reset lowers the running flag a period before it clears
-the request toggle. The top-level bench holds every lookup's wait to a bound and has two runs
-that fail on release 1.1's RTL (`test=paced_results`, `test=lone_misses,sector_misses`), and the
-unit bench `register_crossing` delays one crossing bit against the other.
+another page and every tap, one that comes back from the texel cache too, is stored as the
+youngest entry, a fresh way of the texel cache is never a victim and a tap with no victim and no
+busy miss register goes back eligible, line misses and sector requests leave in rotating order,
+the sector request from a register of its own, and a register-port reset lowers the running flag
+a period before it clears the request toggle. The top-level bench holds every lookup's wait to a
+bound and has two runs that fail on release 1.1's RTL (`test=paced_results`,
+`test=lone_misses,sector_misses`), and `test=caches` counts refetched lines, which fails on the
+RTL of 560496b. The unit
+bench `register_crossing` delays one crossing bit against the other, and the unit benches
+`texel_path` (phase `returning_stream`) and `texel_cache` (scenario `fresh`) fail on the RTL
+before 9f4ab94.
 
 ## Open items
 
-- **Partition clock latency budget** (pending): 250.1 to 301.0 ps in run 045, nine ungated
-  `recent_row` flops of the texel cache up to 1.0 ps late. The tree is balanced on placement
-  parasitics, and the late end moves by about 1.6 ps between runs of the same flow.
-- **Returning taps can hold a stored tap** (design review R23, serious). A tap that comes back
-  from the texel cache is stored as older than every tap held, so returning taps of two pages can
-  keep a stored tap on a third page waiting; a private texel path stimulus on the repaired RTL
-  held one for 14,700 cycles. The proposed fix stores a returning tap as the youngest entry. Not
-  in run 045's layout and not yet a testbench run.
-- **A filled way can be evicted before its waiting tap reads it** (design review R24, serious),
-  when both ways of the set are fresh and no miss register is busy; a private stimulus that
-  times the fills by hand repeated it 1,000 times. Not in run 045's layout and not yet a
-  testbench run.
+- Review R23 is shown only by the unit bench `texel_path`; no top-level bench run shows a tap
+  held by taps that come back at the ports.
+- Mutant survivors of run 046's draws: partition 3 (the LRU bit written by a fill, equivalent
+  under the new rules, so the write is redundant in the RTL) and top 31 (a fill-queue `pending`
+  term that moves only a fill's completion time, which only a cycle-exact model could see).
+- The partition clock latency budget passes with 4.6 ps to spare at the late end (run 046); the
+  tree is balanced on placement parasitics, and the late end moved by 1.6 ps between runs 044
+  and 045 of the same flow. The partition's hold at SS fell from +18.6 ps (run 045) to +7.8 ps,
+  and the cause was not traced.
+- The top's setup reads +8.0 ps after the ECO stage and +3.9 ps at the final stage (run 046);
+  the gap between the two stages is not traced.
 - The global route stage does not repeat exactly: runs 044 and 045 (same RTL, flow and 12
   threads, on a loaded machine) part after its first repair round (272,075 against 272,073
   vias), and at 10 threads the top differed from 6 and 12 (run 042). This may be the command that
@@ -164,15 +168,20 @@ unit bench `register_crossing` delays one crossing bit against the other.
 - The flow times hold on port paths at FF from the register that sign-off picks at SS, so it can
   read a few ps lower than sign-off (run 045's partition: 0.0 ps in the flow, +4.5 ps in
   sign-off).
+- The Murphi models were not run again for the order rules of the repaired RTL, and the
+  workload's 66 line misses are release 1.1's count.
 - The top's own Liberty views are not read back in a chip-level session. The SPEF is one
   extraction for all corners.
 - The content stamps hold the build folder's path, so a make target run with `BUILD` pointing at
   another checkout's build reruns its stages (run 045).
-- Local CI at bca3464 took 27 min at 4 threads, over the 20-minute aim.
+- Local CI at 0e1e3ec took 25 min at 3 threads, over the 20-minute aim.
 
 Closed since release 1.1: finished results, sector requests and line misses no longer wait
 without bound, the regroup buffer's last-page preference has an age limit, and a register-port
-reset performs a held request once or not at all (run 045). `make port-budgets` compares each
+reset performs a held request once or not at all (run 045). Taps that come back from the texel
+cache no longer pass a stored tap (review R23), and a filled way is kept until a tap hits it
+(review R24), both in run 046. The partition clock latency budget, missed by 1.0 ps in run 045,
+passes in run 046 after the late clock leaves were made SLVT. `make port-budgets` compares each
 need with the committed budget, `make view-readback` fails on a negative slack, and
 `make clock-budget` measures the partition's latency as the specification defines it, each seen
 to fail once (`make checks-fail-once`, run 043).
