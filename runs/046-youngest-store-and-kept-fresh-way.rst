@@ -21,7 +21,12 @@ Both levels pass sign-off, and every own check passes::
     check_targets: PASS
 
 The testbench at the time of the sign-off runs was that of 7eb1fac. ``record`` passed at both
-levels against run 045's figures.
+levels against run 045's figures. The figures of this build were then recorded
+(``signoff run --record``, 013d018), and ``signoff run --release`` passed at both levels on it,
+with ``signoff/pending`` empty::
+
+    SIGNOFF PASS sampler_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bohorok_tex: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Partition clock tree
 --------------------

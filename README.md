@@ -24,8 +24,9 @@ Below, the partition of run 046 with its wires.
 `make signoff` at 9f4ab94 with the clock tree script of 6b30dca (run 046) gives SIGNOFF PASS
 at both levels, and scan shift, four-state, flat timing in both modes, port budgets, the
 partition clock latency budget, view read-back and the target checks pass. `signoff/pending` is
-empty. The figures were then recorded from that build (`signoff run --record`). Release 1.1
-(598ab49) stays the last release, since no release of the repaired RTL has been asked for.
+empty. The figures were then recorded from that build (`signoff run --record`), and
+`signoff run --release` passes at the partition and at the top. Release 1.1 (598ab49) stays the
+last release, since no release of the repaired RTL has been asked for.
 
 | target | limit | measured (run 046) | source |
 |---|---|---|---|
@@ -102,7 +103,7 @@ stated figures, so the timing and power figures are estimates.
 | 1.0.1 | 171362e | runs 033 and 034, each from an empty build | both `make signoff` runs pass at both levels, with every own check, in 1 h 55 min each side by side (6 threads each) on this machine; `signoff run --release` passes at both levels on run 033's build |
 | 1.1 | 598ab49 (tag `release-1.1`), which records run 038 | run 038, from an empty build | `make signoff` from an empty build in 2 h 10 min at 6 threads: every check at both levels and every own check pass except `record`, which held release 1.0.1's power; `--record` and then `--release` pass at both levels on that build. The run started at 96d412b, and the checkout moved to 5fbada4 during the top's routing, which changes only the scan simulation's cell models and the specification; no flow stage reads either. `make signoff` was not run again at the release commit after the figures were recorded |
 | 1.2 (ECO 1) | not released, deferred | run 041's build (attempt) | ECO 1 on release 1.1's databases passed at both ECO configurations on run 041's build; no clean run. Its patch and scripts run at 5463373 |
-| repaired RTL | not released | run 046, at 9f4ab94 with the tree script of 6b30dca | both levels SIGNOFF PASS and every own check passes; figures recorded from that build. Run 045 (670d3ce, before reviews R23 and R24 were fixed) passed all but the clock latency budget |
+| repaired RTL | not released | run 046, at 9f4ab94 with the tree script of 6b30dca | both levels SIGNOFF PASS and every own check passes; figures recorded from that build, and `--release` passes at both levels. Run 045 (670d3ce, before reviews R23 and R24 were fixed) passed all but the clock latency budget |
 
 Release 1.1 changes the RTL after freeze for power: each SRAM wrapper gates its macro's clock
 (specification, sections Clocks and Memories), and the partition's fill word and page-table
@@ -174,7 +175,7 @@ before 9f4ab94.
   extraction for all corners.
 - The content stamps hold the build folder's path, so a make target run with `BUILD` pointing at
   another checkout's build reruns its stages (run 045).
-- Local CI at 0e1e3ec took 25 min at 3 threads, over the 20-minute aim.
+- Local CI at 013d018 took 26 min at 3 threads, over the 20-minute aim.
 
 Closed since release 1.1: finished results, sector requests and line misses no longer wait
 without bound, the regroup buffer's last-page preference has an age limit, and a register-port
