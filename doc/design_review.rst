@@ -433,8 +433,8 @@ the plan and the changed rules. The cases that hold are:
      - serious
      - Every entry, a tap that comes back included, is stored as the
        youngest, so the taps older than X are fixed when X is stored and X
-       issues within 18 x ``REGROUP_DEPTH`` = 288 issue cycles of becoming
-       eligible.
+       issues within 18 x ``REGROUP_DEPTH`` issue cycles of becoming
+       eligible (270 at the built depth of 15).
      - Unit bench ``texel_path``, phase ``returning_stream``: 30,000 cycles
        of the stream above at depths 8, 16 and 24, failing on any stored tap
        eligible for more than 18 x depth issue cycles. It fails on the RTL of

@@ -400,11 +400,12 @@ these differences:
      - rotating order, a result waits for at most seven others
    * - a stored tap behind a same-page stream
      - could wait without bound
-     - issued after at most 16 issues on the last page
+     - issued within 18 x ``REGROUP_DEPTH`` issue cycles of becoming
+       eligible (270 at the built depth of 15)
    * - a stored tap while taps come back from the texel cache
      - could wait without bound, since each tap that came back was stored as
        older
-     - every tap is stored as the youngest and issues within 288 issue
+     - every tap is stored as the youngest and issues within 270 issue
        cycles of becoming eligible
    * - a filled line whose waiting tap has not read it
      - could be evicted and fetched again, over and over

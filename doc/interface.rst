@@ -190,10 +190,11 @@ both return a result, in either order. Every accepted lookup returns its
 result. Each choice among waiting requests passes a request over a bounded
 number of times: a finished result waits for at most seven other results, a
 line miss or a sector request for at most three others, the L2 miss arbiter
-and the result collector rotate over their inputs, and a stored tap waits for
-at most 16 issues on another page and for no tap stored after it. A filled
-line is kept until a tap reads it. A lookup's wait is therefore bounded by the
-work queued ahead of it and by the rates of the result port and the fabric.
+and the result collector rotate over their inputs, and a stored tap is issued
+within 18 x ``REGROUP_DEPTH`` issue cycles of becoming eligible (270 at the
+built depth of 15). A filled line is kept until a tap reads it. A lookup's
+wait is therefore bounded by the work queued ahead of it and by the rates of
+the result port and the fabric.
 No single figure is given, because one lookup can need up to 16 page-table
 fetches in turn, each behind the other partitions' requests. The longest waits
 seen in the testbench are listed in the specification's section Verification.

@@ -364,8 +364,8 @@ count. A page-coherent stream therefore still issues one tap a cycle, and an
 eligible stored tap sees a tap at least as old as itself issued in every 18
 issue cycles (cycles with the skid register empty). Every entry is stored as
 the youngest, so the taps older than it are fixed when it is stored, and it is
-issued within 18 x ``REGROUP_DEPTH`` = 288 issue cycles of becoming eligible,
-however many taps come back in that time.
+issued within 18 x ``REGROUP_DEPTH`` issue cycles of becoming eligible (270 at
+the built depth of 15), however many taps come back in that time.
 
 Each partition takes one tap per cycle on a page-coherent stream. A lookup has
 four taps, so four partitions sustain one lookup per cycle. The depth
@@ -1797,10 +1797,17 @@ Figures
      - target
      - measured
    * - ``lookups_per_cycle``
-     - ``test=workload``, 12,500 lookups offered one a cycle, sustained and
-       page coherent, with a stream whose pages fall back one level. They
-       made 66 line misses on the RTL of 5463373, and the fabric offers the beats of each fill
-       from 30 to 46 cycles after its request.
+     - ``test=workload``: random 2 by 2 footprints inside two regions of 64
+       by 16 texels warmed beforehand, one on a level-2 page and one on a
+       level-3 page that falls back one level, 4,000 lookups each, then 1,500
+       in each of three copies of the first region, each moved one line
+       width (8 texels) further along x, so that only the lookups on the new
+       lines miss while the others hit. 12,500 lookups are offered one a
+       cycle, ``shd_res_ready`` is always high, and the beats of each fill
+       are offered from 30 to 46 cycles after its request. A stream whose
+       lookups need the line just missed, such as a raster walk, runs
+       slower, since each new line holds the lookups behind it for about its
+       fill latency.
      - at least 0.99
      - 0.9914 on the RTL of 9f4ab94 (run 046)
    * - ``hit_latency_cycles``

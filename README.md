@@ -33,7 +33,7 @@ last release, since no release of the repaired RTL has been asked for.
 | sign-off verdict | SIGNOFF PASS at every configuration | `sampler_partition` PASS (29 checks), `bohorok_tex` PASS (30 checks), `record` included | `signoff` in `make signoff` |
 | power at the workload (TT), partition | at most 24.0 mW (goal) | 19.49 mW (estimate: kit SRAM views) | `signoff` |
 | power at the workload (TT), top with its four copies | at most 105.0 mW (goal) | 87.18 mW (estimate: kit SRAM views) | `signoff` |
-| sustained lookups a cycle (`lookups_per_cycle`), 12,500 lookups with 66 line misses (counted on release 1.1's RTL), fills after 30 to 46 cycles | at least 0.99 | 0.9914 | bench `test=workload` in sign-off |
+| sustained lookups a cycle (`lookups_per_cycle`), 12,500 lookups in two warm regions and in copies of one moved on by a line width, so that only lookups on new lines miss; fills after 30 to 46 cycles (specification, Figures) | at least 0.99 | 0.9914 | bench `test=workload` in sign-off |
 | hit latency (`hit_latency_cycles`) | at most 22 cycles | 19 | bench `test=latency` in sign-off |
 | partition setup / hold at SS, FF (sign-off, extracted) | 0 ps | +9.0 ps / +7.8 ps SS, +3.8 ps FF | `signoff` |
 | top setup / hold (sign-off, partitions by their views) | 0 ps | +3.9 ps (`l2_req_ready` to the miss arbiter's count register) / +13.1 ps SS, +5.9 ps FF | `signoff` |
@@ -122,8 +122,8 @@ the build and CI; `make signoff` at 5463373 runs them on release 1.1's databases
 
 The repaired RTL changes the order rules of release 1.1 (specification, sections Units, Texel
 cache operation and Hazards): the depth filter releases finished results in rotating order, the
-regroup buffer's preference for the last page gives way after 16 issues to an older tap on
-another page and every tap, one that comes back from the texel cache too, is stored as the
+regroup buffer's preference for the last page gives way after 16 issues to the oldest eligible
+tap on another page and every tap, one that comes back from the texel cache too, is stored as the
 youngest entry, a fresh way of the texel cache is never a victim and a tap with no victim and no
 busy miss register goes back eligible, line misses and sector requests leave in rotating order,
 the sector request from a register of its own, and a register-port reset lowers the running flag
@@ -169,8 +169,7 @@ before 9f4ab94.
 - The flow times hold on port paths at FF from the register that sign-off picks at SS, so it can
   read a few ps lower than sign-off (run 045's partition: 0.0 ps in the flow, +4.5 ps in
   sign-off).
-- The Murphi models were not run again for the order rules of the repaired RTL, and the
-  workload's 66 line misses are release 1.1's count.
+- The Murphi models were not run again for the order rules of the repaired RTL.
 - The top's own Liberty views are not read back in a chip-level session. The SPEF is one
   extraction for all corners.
 - The content stamps hold the build folder's path, so a make target run with `BUILD` pointing at
