@@ -1801,8 +1801,10 @@ Figures
        by 16 texels warmed beforehand, one on a level-2 page and one on a
        level-3 page that falls back one level, 4,000 lookups each, then 1,500
        in each of three copies of the first region, each moved one line
-       width (8 texels) further along x, so that only the lookups on the new
-       lines miss while the others hit. 12,500 lookups are offered one a
+       width (8 texels) further along x, so that the lookups on the new
+       lines miss while the others hit. A few warm lines share a set with
+       lines of the other region and are fetched again at the start of the
+       first two streams. 12,500 lookups are offered one a
        cycle, ``shd_res_ready`` is always high, and the beats of each fill
        are offered from 30 to 46 cycles after its request. A stream whose
        lookups need the line just missed, such as a raster walk, runs

@@ -33,7 +33,7 @@ last release, since no release of the repaired RTL has been asked for.
 | sign-off verdict | SIGNOFF PASS at every configuration | `sampler_partition` PASS (29 checks), `bohorok_tex` PASS (30 checks), `record` included | `signoff` in `make signoff` |
 | power at the workload (TT), partition | at most 24.0 mW (goal) | 19.49 mW (estimate: kit SRAM views) | `signoff` |
 | power at the workload (TT), top with its four copies | at most 105.0 mW (goal) | 87.18 mW (estimate: kit SRAM views) | `signoff` |
-| sustained lookups a cycle (`lookups_per_cycle`), 12,500 lookups in two warm regions and in copies of one moved on by a line width, so that only lookups on new lines miss; fills after 30 to 46 cycles (specification, Figures) | at least 0.99 | 0.9914 | bench `test=workload` in sign-off |
+| sustained lookups a cycle (`lookups_per_cycle`), 12,500 lookups in two warm regions and in copies of one moved on by a line width, so that line misses fall mostly on the new lines; fills after 30 to 46 cycles (specification, Figures) | at least 0.99 | 0.9914 | bench `test=workload` in sign-off |
 | hit latency (`hit_latency_cycles`) | at most 22 cycles | 19 | bench `test=latency` in sign-off |
 | partition setup / hold at SS, FF (sign-off, extracted) | 0 ps | +9.0 ps / +7.8 ps SS, +3.8 ps FF | `signoff` |
 | top setup / hold (sign-off, partitions by their views) | 0 ps | +3.9 ps (`l2_req_ready` to the miss arbiter's count register) / +13.1 ps SS, +5.9 ps FF | `signoff` |
