@@ -347,6 +347,23 @@ power-estimate:
 	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) POWER_LEVEL=$(POWER_LEVEL) POWER_DB=$(POWER_DB) \
 	  POWER_OUT=$(BUILD)/power_estimate scripts/power_estimate.sh
 
+# lookups_per_cycle over draws of the workload's footprints (seed 0 is the sign-off bench's draw),
+# at each REGROUP_DEPTH of DEPTHS; RTL only, no layout
+.PHONY: workload-draws
+DEPTHS ?= 15
+SEEDS ?= $(shell seq -s ' ' 0 31)
+workload-draws:
+	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) DEPTHS="$(DEPTHS)" SEEDS="$(SEEDS)" scripts/workload_draws.sh
+
+# workload-draws on a bad input: runs cut off after 0.2 s must fail it with its own message
+.PHONY: workload-draws-fails-once
+workload-draws-fails-once:
+	mkdir -p $(BUILD)/workload_draws_fail
+	! env BUILD=$(BUILD)/workload_draws_fail NUM_CORES=$(NUM_CORES) DEPTHS=15 SEEDS="0 1" RUN_TIMEOUT=0.2 \
+	  scripts/workload_draws.sh > $(BUILD)/workload_draws_fail/timeout.log 2>&1
+	grep '^depth 15 seed 0: exit status 124' $(BUILD)/workload_draws_fail/timeout.log
+	grep '^workload-draws: depth 15: no run gave a figure' $(BUILD)/workload_draws_fail/timeout.log
+
 # doc/pin_order.rst is generated here from the placed top and committed
 PIN_ORDER_DB ?= $(TOP)/3_place.odb
 pin-order:

@@ -319,10 +319,37 @@ Units
 
 The plan gives the partition 25,000 cells and the spine 14,000.
 ``REGROUP_DEPTH`` is 15. At synthesis the partition has 25,059 cells at a
-depth of 14, 25,248 at 15 and 25,539 at 16, and the bench's sustained workload
-gives 0.9895, 0.992 and 0.9929 lookups a cycle at those depths. A depth of 14
-comes nearest 25,000 cells but misses the 0.99 lookups a cycle that the
-specification requires, so 15 is the nearest depth that meets it. The spine
+depth of 14, 25,248 at 15 and 25,539 at 16 (run 005). Over
+32 draws of the sustained workload's footprints (seeds 0 to 31, RTL of
+9f4ab94, run 047; see Figures) the rate in lookups a cycle is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REGROUP_DEPTH``
+     - lowest
+     - median
+     - highest
+     - draws below 0.99
+   * - 14
+     - 0.9879
+     - 0.9897
+     - 0.9910
+     - 23 of 32
+   * - 15
+     - 0.9891
+     - 0.9907
+     - 0.9925
+     - 8 of 32
+   * - 16
+     - 0.9896
+     - 0.9914
+     - 0.9930
+     - 2 of 32
+
+A depth of 14 comes nearest 25,000 cells, but most of its draws fall below
+the 0.99 lookups a cycle of Figures. 15 is the smallest depth whose median
+draw meets it. No depth from 14 to 16 meets it at every draw. The spine
 has 16,591 cells after placement (the first top placement run).
 SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_256x64``,
 ``sram_256x32``, ``sram_32x46``, ``sram_256x128``, ``clock_gate``,
@@ -1797,21 +1824,15 @@ Figures
      - target
      - measured
    * - ``lookups_per_cycle``
-     - ``test=workload``: random 2 by 2 footprints inside two regions of 64
-       by 16 texels warmed beforehand, one on a level-2 page and one on a
-       level-3 page that falls back one level, 4,000 lookups each, then 1,500
-       in each of three copies of the first region, each moved one line
-       width (8 texels) further along x, so that the lookups on the new
-       lines miss while the others hit. A few warm lines share a set with
-       lines of the other region and are fetched again at the start of the
-       first two streams. 12,500 lookups are offered one a
-       cycle, ``shd_res_ready`` is always high, and the beats of each fill
-       are offered from 30 to 46 cycles after its request. A stream whose
-       lookups need the line just missed, such as a raster walk, runs
-       slower, since each new line holds the lookups behind it for about its
-       fill latency.
+     - ``test=workload``, the sustained workload below, at the bench's own
+       draw of footprints (seed 0), which sign-off judges
      - at least 0.99
      - 0.9914 on the RTL of 9f4ab94 (run 046)
+   * - ``lookups_per_cycle`` over draws
+     - the same workload at seeds 0 to 31 (``make workload-draws``)
+     - none set; 0.99 is not met at every draw
+     - 0.9891 to 0.9925, median 0.9907, 8 of 32 draws below 0.99, on the
+       RTL of 9f4ab94 (run 047)
    * - ``hit_latency_cycles``
      - ``test=latency``, single lookups into an idle unit, hits in both
        caches on resident pages
@@ -1820,6 +1841,51 @@ Figures
 
 Utilization, skew, insertion delay, SLVT share, hold-buffer area, the
 outline and the pin order are measured by the project's own scripts.
+
+Sustained workload
+------------------
+
+``CONTROL`` is 15, so ``map_log2`` is 15 and pages are 128 by 128 texels.
+Pages and texels are given as (x, y). Every page is resident except the
+level-3 page (20, 11). Two regions of 64 by 16 texels each start on a line,
+at x a multiple of 8 and y a multiple of 4:
+
+* the first on level 2 at texels x 4768 to 4831, y 5296 to 5311, which is
+  page (37, 41) from its texel (32, 48). Its lines lie in the texel-cache
+  sets of line columns x[6:3] = 4 to 11.
+* the second on level 3 at texels x 2576 to 2639, y 1472 to 1487, which is
+  page (20, 11) from its texel (16, 64). It falls back to level 4 and reads
+  texels x 1288 to 1319, y 736 to 743 there, in line columns 1 to 4.
+
+The two regions therefore share the sets of line column 4, in both halves
+y[2]. Each of those sets is asked to hold three lines in its two ways.
+
+The regions are warmed first: one lookup every 4 texels along x and every 2
+along y, the two regions in turn, each offered four times in a row so that
+every partition takes it. The unit then drains.
+
+The measured window offers 4,000 lookups in the first region, 4,000 in the
+second, and 1,500 in each of three copies of the first region moved 8, 16 and
+24 texels along x, which is 12,500 lookups. Each is a 2 by 2 footprint whose
+tap 0 is drawn at x 0 to 62 and y 0 to 14 of its region, with a drawn
+fraction. Lookups are offered one a cycle, ``shd_res_ready`` is always high,
+and the beats of each fill are offered 30 to 46 cycles after its request. The
+figure is the lookups accepted over the cycles from the first offer to the
+last acceptance.
+
+Line misses fall on the copies' new line columns, and on the lines of column 4,
+which are fetched again at the start of the first two streams. The bench's
+``+seed=N`` changes the draw of footprints, fractions and fill delays; the
+sign-off run gives no seed, which is seed 0.
+
+The target of 0.99 is met at seed 0 and at 24 of the 32 draws of seeds 0 to
+31, not at every draw. The refetches in line column 4 cost the difference: in
+a copy of the bench with the second region moved 16 texels lower in x (texels
+x 2560 to 2623 of level 3, line columns 0 to 3 at level 4), where it shares
+no set with the first region or its copies, the same 32 draws give 0.9928 to
+0.9959 (run 047). A stream whose lookups need the line just missed, such as a
+raster walk, runs slower than either, since each new line holds the lookups
+behind it for about its fill latency.
 
 RTL freeze
 ==========

@@ -45,3 +45,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 044,2026-12-25,both,make signoff (stopped at the top's detailed route),-76.6,-534.5,11.3,,,,,0995be7,repaired RTL; partition final +10.4 ps setup / +18.7 SS / +4.4 FF hold and clock budget PASS 250.2 to 299.4 ps; top grt -76.6 ps on need_send to l2_req_data through the miss arbiter's grant; a 6-thread development run of dff12b7 stopped at the partition's detailed route
 045,2026-12-25,both,make signoff from an empty build,10.0,0,4.5,0,0,3397.4,21625,670d3ce,SIGNOFF PASS at both levels (record against release 1.1 passes); scan-sim fourstate flat timing port budgets view read-back check-targets PASS; clock budget FAIL 250.1 to 301.0 ps (pending); flat insertion 513.3 ps skew 62.9 ps; power 19.48 / 87.21 mW; --record and then --release pass at both levels on this build
 046,2026-12-25,both,make signoff from an empty build,3.9,0,3.8,0,0,3395,21608,9f4ab94 (tree 6b30dca),review R23 and R24 fixed; SIGNOFF PASS at both levels (record against run 045 passes); scan-sim fourstate flat timing port budgets clock budget (245.8 to 295.4 ps) view read-back check-targets PASS; flat insertion 522.5 ps skew 78.9 ps; power 19.49 / 87.18 mW; three partition tree stages tried first and stopped at the global route
+047,2026-12-25,bohorok_tex,RTL simulation (make workload-draws),,,,,,,,9f4ab94,test=workload at seeds 0 to 31 and REGROUP_DEPTH 14 15 16: lowest / median / highest 0.9879 / 0.9897 / 0.9910 (23 of 32 below 0.99) at 14; 0.9891 / 0.9907 / 0.9925 (8 below) at 15; 0.9896 / 0.9914 / 0.9930 (2 below) at 16; seed 0 at 15 gives 0.9914 as run 046; with the second region moved off the shared line column (scratch bench) 0.9928 to 0.9959 at 15

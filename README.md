@@ -33,7 +33,8 @@ last release, since no release of the repaired RTL has been asked for.
 | sign-off verdict | SIGNOFF PASS at every configuration | `sampler_partition` PASS (29 checks), `bohorok_tex` PASS (30 checks), `record` included | `signoff` in `make signoff` |
 | power at the workload (TT), partition | at most 24.0 mW (goal) | 19.49 mW (estimate: kit SRAM views) | `signoff` |
 | power at the workload (TT), top with its four copies | at most 105.0 mW (goal) | 87.18 mW (estimate: kit SRAM views) | `signoff` |
-| sustained lookups a cycle (`lookups_per_cycle`), 12,500 lookups in two warm regions and in copies of one moved on by a line width, so that line misses fall mostly on the new lines; fills after 30 to 46 cycles (specification, Figures) | at least 0.99 | 0.9914 | bench `test=workload` in sign-off |
+| sustained lookups a cycle (`lookups_per_cycle`) at the bench's own draw (seed 0): `CONTROL` 15, 12,500 lookups in two warm regions that share the texel-cache sets of one line column and in copies of one moved on by a line width; fills after 30 to 46 cycles (specification, Figures, Sustained workload) | at least 0.99 | 0.9914 | bench `test=workload` in sign-off |
+| the same over 32 draws (seeds 0 to 31) | none set | 0.9891 to 0.9925, median 0.9907, 8 below 0.99 (run 047) | `make workload-draws` |
 | hit latency (`hit_latency_cycles`) | at most 22 cycles | 19 | bench `test=latency` in sign-off |
 | partition setup / hold at SS, FF (sign-off, extracted) | 0 ps | +9.0 ps / +7.8 ps SS, +3.8 ps FF | `signoff` |
 | top setup / hold (sign-off, partitions by their views) | 0 ps | +3.9 ps (`l2_req_ready` to the miss arbiter's count register) / +13.1 ps SS, +5.9 ps FF | `signoff` |
@@ -137,6 +138,10 @@ before 9f4ab94.
 
 ## Open items
 
+- `lookups_per_cycle` meets 0.99 at the sign-off draw and at 24 of 32 draws, not at every draw
+  (run 047: 0.9891 to 0.9925). The refetches of the line column that the workload's two regions
+  share cost the difference; with the regions apart the same draws give 0.9928 to 0.9959.
+  No depth from 14 to 16 meets 0.99 at every draw (16: 2 of 32 below).
 - Review R23 is shown only by the unit bench `texel_path`; no top-level bench run shows a tap
   held by taps that come back at the ports.
 - Mutant survivors of run 046's draws: partition 3 (the LRU bit written by a fill, equivalent
@@ -222,6 +227,7 @@ command `signoff`, which is the project's sign-off: only its `SIGNOFF PASS` coun
 | `scripts/power_table.py BUILD` | sign-off's power by group, cell kind and unit at both levels, each sum checked against sign-off's total |
 | `make pin-order` | writes the top's pin order into `doc/pin_order.rst` from the placed top |
 | `make unit-tests` | the unit benches of tests/units |
+| `make workload-draws` | `lookups_per_cycle` of the top bench's workload at seeds 0 to 31 (`SEEDS`) and each `REGROUP_DEPTH` of `DEPTHS` (default 15), RTL only, about 1 min to build and 20 s to run at 12 threads; `make workload-draws-fails-once` sees it fail on runs cut off early |
 | `make pictures` | the layout pictures in `doc/images` |
 | `make model` | the two Murphi models (outside CI, under five minutes each) |
 
