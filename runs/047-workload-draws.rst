@@ -6,7 +6,9 @@ bench with Verilator once for each ``REGROUP_DEPTH`` (the partition's parameter 
 ``sampler_partition.sv``) and ran ``+test=workload`` at seeds 0 to 31 on each, on the RTL of
 9f4ab94 and the testbench of 7eb1fac. Seed 0 leaves the bench's generator as it is, so it is the
 draw that the sign-off bench run judges. It took 2 min 58 s (three builds of about 56 s, then
-0.6 s a run). Every run ended with BENCH PASS, the fallback stream alone included::
+0.6 s a run). The same command at fd83bb7, where the script was committed, gave the same
+figure at every depth and seed. Every run ended with BENCH PASS, the fallback stream alone
+included::
 
     depth 14: 32 draws, lowest 0.9879, median 0.9897, highest 0.9910, 23 below 0.99
     depth 15: 32 draws, lowest 0.9891, median 0.9907, highest 0.9925, 8 below 0.99
